@@ -1,0 +1,304 @@
+Minden-TBC interface
+====================
+
+This document gives what is seen at the ports and registers of tbc_top and
+tbc_bank, closely enough to verify the design from it. The design itself is
+described in the specification (Minden-TBC specification). Bit fields are
+written ``[msb:lsb]``. Cycle numbers count core_clk edges.
+
+Data formats
+------------
+
+Index sector
+~~~~~~~~~~~~
+
+An index sector is 32 bytes (256 bits) and holds eight triangle entries.
+Entry ``j`` is bits ``[32j+31:32j]`` of the sector.
+
+============  =====================================================
+bits          field
+============  =====================================================
+``[31:12]``   vertex sector pointer (20 bits)
+``[11:8]``    slot 2
+``[7:4]``     slot 1
+``[3:0]``     slot 0
+============  =====================================================
+
+Slots 0 to 9 name a vertex of the vertex sector. An entry whose three slots
+are all 15 is an empty triangle. Any other slot value above 9 is a bad slot.
+
+Vertex sector
+~~~~~~~~~~~~~
+
+A vertex sector is 64 bytes (512 bits). Vertex ``i`` (0 to 9) is bits
+``[48i+47:48i]``, with x in ``[15:0]``, y in ``[31:16]`` and z in
+``[47:32]`` of the vertex. Bits ``[511:480]`` are reserved and are never
+returned.
+
+Addresses
+~~~~~~~~~
+
+The index sector address (IA) is 30 bits in 32-byte units. The bank is
+``IA[2:0]``, the index set ``IA[7:3]`` and the index tag ``IA[29:8]``.
+
+The vertex sector address (VA) is 27 bits in 64-byte units,
+``VA = {VWINDOW[6:0], pointer[19:0]}``. The vertex set is ``VA[4:0]`` and
+the vertex tag ``VA[26:5]``. A vertex sector is cached in the bank of the
+index sector that named it.
+
+Request (48 bits)
+~~~~~~~~~~~~~~~~~
+
+=============  ===================  ==========================================
+bits           fetch (op 00)        configuration (op 01 write, 10 read)
+=============  ===================  ==========================================
+``[47:46]``    ``00``               ``01`` or ``10`` (``11`` gives an error)
+``[45:16]``    IA                   ``[45:40]`` register, ``[39:16]`` data
+``[15:13]``    triangle 0 to 7      unused
+``[12:0]``     request tag          request tag
+=============  ===================  ==========================================
+
+Response (176 bits)
+~~~~~~~~~~~~~~~~~~~
+
+==============  =============================================================
+bits            field
+==============  =============================================================
+``[175:128]``   vertex named by slot 2
+``[127:80]``    vertex named by slot 1
+``[79:32]``     vertex named by slot 0; a configuration read returns its data
+                in ``[55:32]``
+``[31:19]``     request tag
+``[18:16]``     triangle number (zero for configuration)
+``[15:13]``     status
+``[12:0]``      zero
+==============  =============================================================
+
+======  ===============  =====================================================
+status  name             meaning
+======  ===============  =====================================================
+0       HIT              the three vertices are valid
+1       EMPTY            the entry's slots are all 15; vertex fields are zero
+2       BAD_SLOT         a slot above 9, not all 15; vertex fields are zero
+3       CONFIG           configuration read data, or a write acknowledged
+4       ERROR            op ``11``, an unknown register, or a write to a
+                         read-only register; vertex fields are zero
+======  ===============  =====================================================
+
+The status of a fetch does not say whether it hit or missed the cache.
+EMPTY and BAD_SLOT responses read no vertex sector.
+
+Fill link request (40 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============  ===============================================================
+bits          field
+============  ===============================================================
+``[39]``      kind: 0 index sector (2 beats), 1 vertex sector (4 beats)
+``[38:36]``   bank
+``[35:31]``   merge entry of that bank
+``[30]``      generation of that entry
+``[29:0]``    IA, or VA in ``[26:0]`` with ``[29:27]`` zero
+============  ===============================================================
+
+Fill beat
+~~~~~~~~~
+
+A beat has 128 data bits and a 42-bit information field. L2 returns bits
+``[39:0]`` of the request unchanged in ``l2_fill_info[39:0]`` and the beat
+number in ``l2_fill_info[41:40]``. Beat ``n`` carries sector bits
+``[128n+127:128n]``. The beats of one sector arrive one after another on the
+link, beat 0 first, with no beat of another sector between them. Sectors may
+return in any order.
+
+Top level ports (tbc_top)
+-------------------------
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+==============  ===  =====  ==================================================
+port            dir  width  description
+==============  ===  =====  ==================================================
+core_clk        in   1      1.0 GHz core clock; scan_clk in shift mode
+core_rst_n      in   1      core reset, low active, asserted asynchronously
+fabric_clk      in   1      800 MHz fill link clock; scan_clk in shift mode
+fabric_rst_n    in   1      fabric reset, low active, shared with the L2 stop
+tck             in   1      50 MHz test clock
+trst_n          in   1      TAP reset, low active, clears the TAP directly
+==============  ===  =====  ==================================================
+
+Traversal ports (N = 0 to 3, core_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  ===  =====  ==============================================
+port                dir  width  description
+==================  ===  =====  ==============================================
+tpN_req_valid       in   1      request valid
+tpN_req_ready       out  1      request accepted at an edge where both are 1
+tpN_req_data        in   48      request
+tpN_rsp_valid       out  1      response valid
+tpN_rsp_ready       in   1      response taken at an edge where both are 1
+tpN_rsp_data        out  176    response
+==================  ===  =====  ==============================================
+
+tpN_req_ready and tpN_rsp_valid, tpN_rsp_data come straight from registers.
+tpN_req_ready does not depend on tpN_req_valid in the same cycle. Every
+accepted request gets exactly one response on the port that sent it.
+Responses of one port may return in any order, so the request tag is the
+only way to match them. tpN_req_ready is low while the core domain is in
+reset, while BIST runs, and for the cycles the configuration decoder needs.
+
+L2 fill link (fabric_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  ===  =====  ==============================================
+port                dir  width  description
+==================  ===  =====  ==============================================
+l2_req_valid        out  1      one fill request in this cycle
+l2_req_data         out  40     fill request
+l2_req_credit       in   1      L2 frees one request place
+l2_fill_valid       in   1      one fill beat in this cycle
+l2_fill_info        in   42     beat number, and the request's bits
+l2_fill_data        in   128    beat data
+l2_fill_credit      out  1      the cache frees one fill FIFO place
+==================  ===  =====  ==============================================
+
+After fabric_rst_n rises the cache holds 4 request credits (L2's request
+buffer) and L2 holds 8 fill credits (the fill FIFO). Each valid cycle
+spends one credit of its channel, and each credit pulse returns one. Both
+sides clear their credit counts while fabric_rst_n is low. All l2_ outputs
+come straight from fabric_clk registers.
+
+Test ports
+~~~~~~~~~~
+
+==================  ===  =====  ==============================================
+port                dir  width  description
+==================  ===  =====  ==============================================
+tms, tdi            in   1      IEEE 1149.1, sampled on the rising tck edge
+tdo                 out  1      changes on the falling tck edge
+test_mode           in   1      1 in shift and capture; resets bypass their
+                                synchronizers
+scan_en             in   1      1 in shift
+scan_in             in   16     chain inputs
+scan_out            out  16     chain outputs
+==================  ===  =====  ==============================================
+
+Bank ports (tbc_bank)
+---------------------
+
+Every input is registered inside the bank before it is used, and every
+output comes from a bank register. Only the core_clk domain is in the bank.
+
+==================  ===  =====  ==============================================
+port                dir  width  description
+==================  ===  =====  ==============================================
+core_clk            in   1      core clock
+core_rst_n          in   1      synchronous reset from the top, low active
+req_valid           in   1      a fetch for this bank
+req_port            in   2      traversal port of the fetch
+req_addr            in   27     ``IA[29:3]``
+req_tri             in   3      triangle
+req_tag             in   13     request tag
+req_ready           out  4      bit p high in cycle t: a port-p fetch
+                                presented in cycle t+1 is accepted
+rsp_grant           in   4      bit p high in cycle t: the bank may present
+                                one port-p response in cycle t+2
+rsp_pending         out  4      bit p: the bank holds a port-p response
+                                that waits for a grant
+rsp_valid           out  1      a response in this cycle
+rsp_port            out  2      its traversal port
+rsp_data            out  176    the response, as on tpN_rsp_data
+miss_valid          out  1      one fill request in this cycle
+miss_data           out  37     ``{kind, entry[4:0], generation,
+                                address[29:0]}``, index address with
+                                ``[2:0]`` zero
+miss_credit         in   1      one miss place freed in the top
+fill_valid          in   1      a fill beat for this bank
+fill_beat           in   2      beat number
+fill_kind           in   1      0 index, 1 vertex
+fill_entry          in   5      merge entry
+fill_gen            in   1      generation
+fill_addr           in   30     sector address, as in the request
+fill_data           in   128    beat data
+fill_link_up        in   1      fabric domain out of reset, link running
+cfg_vwindow         in   7      vertex window
+cfg_inval           in   1      one-cycle invalidate
+cfg_inval_busy      out  1      an entry of the previous generation is open
+cfg_hit             out  1      one-cycle count of a fetch answered
+                                without a fill
+cfg_miss            out  1      one-cycle count of a merge entry allocated
+bist_mode           in   1      BIST selected; no request and no fill
+bist_start          in   1      one-cycle start of March C-
+bist_idle           out  1      nothing in the pipeline, no open entry, no
+                                waiter and no held response
+bist_done           out  1      the last run has ended
+bist_fail           out  8      itag, vtag0, vtag1, idata, vdata0 to vdata3
+test_mode           in   1      test mode
+scan_en             in   1      scan shift enable
+scan_in             in   2      segment inputs
+scan_out            out  2      segment outputs
+==================  ===  =====  ==============================================
+
+Request handshake
+~~~~~~~~~~~~~~~~~
+
+The top presents at most one fetch a cycle to a bank, and only for a port
+whose req_ready bit was high in the cycle before. The edge at the end of
+that cycle loads the fetch into the issue register (cycle 0), and a hit
+leaves on rsp_ in cycle 9. The bank starts with one miss credit after
+core_rst_n and sends a miss only while it holds a credit.
+
+Response grants
+~~~~~~~~~~~~~~~
+
+The top grants port p at bank b in cycle t only when port p has room for a
+response arriving in cycle t+2. For each fetch that it presents to bank b
+in cycle k, it grants that fetch's port at bank b in cycle k+8, so a hit
+leaves in cycle 9 without waiting. It grants in other cycles to banks whose
+rsp_pending bit is set. A grant that finds nothing to send is lost. The bank
+presents at most one response a cycle, a fresh hit first when its port is
+granted.
+
+Configuration registers
+-----------------------
+
+A configuration packet (op 01 or 10) arriving on any port is answered on
+that port with status CONFIG or ERROR. Addresses are ``req[45:40]``.
+
+=======  ==============  ====  =================================================
+address  name            type  content
+=======  ==============  ====  =================================================
+0x00     IDENT           RO    ``24'h7BC001``
+0x01     VWINDOW         RW    ``[6:0]`` vertex window, reset 0
+0x02     CONTROL         RW    ``[0]`` counters enabled, reset 0
+0x03     INVALIDATE      WO    any write invalidates every bank
+0x04     HIT_COUNT       RW    fetches answered without a fill, 24 bits,
+                               wraps; a write loads it
+0x05     MISS_COUNT      RW    merge entries allocated, 24 bits, wraps
+0x06     STATUS          RO    ``[0]`` fill link up, ``[1]`` BIST running,
+                               ``[2]`` BIST done since reset
+=======  ==============  ====  =================================================
+
+A read of a write-only register returns zero with status CONFIG. A write to
+a read-only register, and any access to another address, returns ERROR and
+changes nothing.
+
+TAP instructions
+----------------
+
+The instruction register is 4 bits and selects IDCODE after reset.
+
+===========  ======  =========================================================
+name         code    data register
+===========  ======  =========================================================
+IDCODE       0001    32 bits, ``32'h107BC001``
+MBIST_RUN    1000    1 bit; Update-DR with 1 starts a BIST run
+MBIST_STATUS 1001    66 bits: ``[0]`` done, ``[1]`` running, ``[65:2]`` fail
+                     bit of bank b macro m at ``2 + 8b + m``
+BYPASS       1111    1 bit; every unlisted code selects it too
+===========  ======  =========================================================
+
+The IDCODE's manufacturer field is zero and is to be set at chip
+integration.
