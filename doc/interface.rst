@@ -98,7 +98,8 @@ bits          field
 ``[38:36]``   bank
 ``[35:31]``   merge entry of that bank
 ``[30]``      generation of that entry
-``[29:0]``    IA, or VA in ``[26:0]`` with ``[29:27]`` zero
+``[29:0]``    IA (the top puts the bank number in ``[2:0]``), or VA in
+              ``[26:0]`` with ``[29:27]`` zero
 ============  ===============================================================
 
 Fill beat
@@ -136,7 +137,7 @@ port                dir  width  description
 ==================  ===  =====  ==============================================
 tpN_req_valid       in   1      request valid
 tpN_req_ready       out  1      request accepted at an edge where both are 1
-tpN_req_data        in   48      request
+tpN_req_data        in   48     request
 tpN_rsp_valid       out  1      response valid
 tpN_rsp_ready       in   1      response taken at an edge where both are 1
 tpN_rsp_data        out  176    response
@@ -167,7 +168,7 @@ l2_fill_credit      out  1      the cache frees one fill FIFO place
 After fabric_rst_n rises the cache holds 4 request credits (L2's request
 buffer) and L2 holds 8 fill credits (the fill FIFO). Each valid cycle
 spends one credit of its channel, and each credit pulse returns one. Both
-sides clear their credit counts while fabric_rst_n is low. All l2_ outputs
+sides clear their credit counts while fabric_rst_n is low. All l2\_ outputs
 come straight from fabric_clk registers.
 
 Test ports
@@ -220,7 +221,8 @@ fill_beat           in   2      beat number
 fill_kind           in   1      0 index, 1 vertex
 fill_entry          in   5      merge entry
 fill_gen            in   1      generation
-fill_addr           in   30     sector address, as in the request
+fill_addr           in   30     sector address as on the link; for an
+                                index sector ``[2:0]`` is not used
 fill_data           in   128    beat data
 fill_link_up        in   1      fabric domain out of reset, link running
 cfg_vwindow         in   7      vertex window
@@ -247,7 +249,7 @@ Request handshake
 The top presents at most one fetch a cycle to a bank, and only for a port
 whose req_ready bit was high in the cycle before. The edge at the end of
 that cycle loads the fetch into the issue register (cycle 0), and a hit
-leaves on rsp_ in cycle 9. The bank starts with one miss credit after
+leaves on rsp\_ in cycle 9. The bank starts with one miss credit after
 core_rst_n and sends a miss only while it holds a credit.
 
 Response grants
@@ -276,7 +278,8 @@ address  name            type  content
 0x03     INVALIDATE      WO    any write invalidates every bank
 0x04     HIT_COUNT       RW    fetches answered without a fill, 24 bits,
                                wraps; a write loads it
-0x05     MISS_COUNT      RW    merge entries allocated, 24 bits, wraps
+0x05     MISS_COUNT      RW    merge entries allocated, 24 bits, wraps;
+                               a write loads it
 0x06     STATUS          RO    ``[0]`` fill link up, ``[1]`` BIST running,
                                ``[2]`` BIST done since reset
 =======  ==============  ====  =================================================
@@ -290,15 +293,233 @@ TAP instructions
 
 The instruction register is 4 bits and selects IDCODE after reset.
 
-===========  ======  =========================================================
-name         code    data register
-===========  ======  =========================================================
-IDCODE       0001    32 bits, ``32'h107BC001``
-MBIST_RUN    1000    1 bit; Update-DR with 1 starts a BIST run
-MBIST_STATUS 1001    66 bits: ``[0]`` done, ``[1]`` running, ``[65:2]`` fail
-                     bit of bank b macro m at ``2 + 8b + m``
-BYPASS       1111    1 bit; every unlisted code selects it too
-===========  ======  =========================================================
+============  ======  ========================================================
+name          code    data register
+============  ======  ========================================================
+IDCODE        0001    32 bits, ``32'h107BC001``
+MBIST_RUN     1000    1 bit; Update-DR with 1 starts a BIST run
+MBIST_STATUS  1001    66 bits: ``[0]`` done, ``[1]`` running, ``[65:2]`` fail
+                      bit of bank b macro m at ``2 + 8b + m``
+BYPASS        1111    1 bit; every unlisted code selects it too
+============  ======  ========================================================
 
 The IDCODE's manufacturer field is zero and is to be set at chip
 integration.
+
+Ordering and outcomes
+---------------------
+
+Two rules hold throughout: every accepted request gets exactly one
+response on the port that sent it, and the responses of one port may come
+back in any order. This section gives the outcome wherever requests can
+meet on one address or one resource, or says that their order is free.
+The cycles of a bank operation count from the cycle in which it is in the
+bank's issue register (cycle 0), as in Request handshake.
+
+One sector from two ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Fetches of one index sector from two ports, in the same cycle or a few
+cycles apart, go to the same bank, which takes them one at a time (see
+Bank conflicts). If the sector is not cached, the first fetch to reach its
+compare stage allocates a merge entry, and every later one joins that
+entry until the sector is installed. L2 receives one fill request for the
+sector, MISS_COUNT counts one entry for it, and both fetches are answered
+from that one fill. The order of the two responses is free.
+
+The same holds for two fetches of one sector from one port, and for
+fetches of different index sectors in one bank that name one vertex
+sector. Fetches in two banks that name one vertex sector each bring it into
+their own bank, so L2 receives one request for it from each bank.
+
+A miss and a fill of one sector
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While a sector's fill is being installed, a fetch of that sector is
+answered in one of two ways. A fetch that reaches its compare stage before
+the fill op's compare stage joins the open entry and is answered from the
+fill. A fetch issued after the fill op hits. No fetch falls between them,
+because the entry keeps taking waiters until its fill op has passed the
+compare stage, the issue slot two cycles after a fill op is always empty,
+and the operation issued in the cycle after a fill op sees the new tag.
+Which of the two a given fetch gets depends on timing inside the bank and
+is not part of the interface. Both give the same response.
+
+A fill that matches no open entry of its bank (by entry number,
+generation, kind and address) is dropped and changes nothing.
+
+A fetch behind a fill op
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fill op writes the new sector's tag into one way of a set. A fetch of the
+same set that is issued in the cycle after the fill op compares against
+the tag word as the fill op leaves it: the new tag in the victim way, and
+the other way of that tag macro unchanged. This holds although the tag
+macro still returns the old word to that fetch. The fetch therefore hits
+on the new sector and on a sector held in another way, and misses only on
+the sector that the fill op evicted. A fetch issued before the fill op
+sees the set as it was.
+
+The victim is the lowest-numbered invalid way of the set, or else the
+least recently used way (for the vertex tags, the tree LRU way described
+in Minden-TBC specification, Memories).
+
+Bank conflicts
+~~~~~~~~~~~~~~
+
+A bank takes at most one fetch a cycle. When the fetches at the heads of
+two or more request ports name one bank in the same cycle, the top
+presents one of them, chosen round-robin among the ports that the bank is
+ready for, and the others wait in the top. A waiting fetch holds back the
+later requests of its own port, but not those of other ports. The order in
+which a bank takes fetches of different ports is free. Fetches of one port
+reach the banks in the order in which they were accepted, although their
+responses may still return in any order. Four ports that hit in four
+different banks are answered at one triangle a cycle each.
+
+Stalled response ports
+~~~~~~~~~~~~~~~~~~~~~~
+
+A port whose consumer holds tpN_rsp_ready low keeps its responses in its
+output stage and in the banks' response pools. In each bank it can hold at
+most 12 of the 16 pool places and three quarters of the waiter store
+(24 of 32 places at 16 merge entries). The other ports go on receiving
+responses from every bank, at a lower rate where the pool is the limit,
+and the fill link keeps moving.
+
+Two or more stalled ports can together fill the pool or the waiter store of
+one bank. That bank then accepts no fetch from any port until one of the
+stalled consumers takes responses again. No response is lost, and fills go
+on, since fill ops need no pool place.
+
+Configuration against fetches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A configuration write is seen by every request, on any port, that is
+accepted after the write's response has appeared on its port. A request
+accepted earlier may see the old value or the new one. A fetch uses one
+vertex window value, the one in its bank when the fetch selects its entry,
+and a fetch that waits for a vertex sector keeps the vertex address that it
+formed.
+
+The configuration unit takes one packet at a time. Packets of one port are
+taken in the order in which they were accepted, so a read after a write on
+the same port returns the written value. Between packets of different
+ports that arrive together the order is free, the write taken last wins,
+and a read returns the value before or after a write of another port.
+
+HIT_COUNT and MISS_COUNT count events in the banks, which reach the
+counters a few cycles later. A read may or may not include fetches
+answered shortly before it. A write loads the counter, and increments that
+reach it in the same cycle are dropped. Events in flight when CONTROL[0]
+changes may or may not be counted.
+
+Invalidate against fetches and open misses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The response to a write of INVALIDATE is sent after every bank has cleared
+its valid bits and advanced its generation. A fetch accepted after that
+response, on any port, is answered only from sectors whose fill requests
+left the cache after the invalidate was accepted. If memory is rewritten
+before the invalidate is sent, such a fetch therefore returns the new
+data.
+
+A fetch accepted before the response may return the old triangle, the new
+one, or the old index entry with the new vertex sector, because the two
+sectors are looked up at different times.
+
+Merge entries that are open at the invalidate still receive their fills.
+Those fills answer the entries' waiters through a replay, which misses and
+reads the sector again, and they install nothing. A sector may therefore
+be requested twice, once in each generation, and the two requests differ
+in the generation bit.
+
+A second invalidate is answered only when no bank has an entry of the
+previous generation open, that is, once every fill requested before the
+first invalidate has returned. Until then the configuration unit takes no
+other packet, so a configuration packet on any port waits at the head of
+its port, and holds back that port's later requests. Fetches on other ports
+go on. If the fill link is down, the wait lasts until the link is up and
+those fills have returned.
+
+BIST against traffic
+~~~~~~~~~~~~~~~~~~~~
+
+After Update-DR of MBIST_RUN with 1, the cache closes all four request
+ports (tpN_req_ready low). Every request accepted before the ports closed
+is answered, and BIST starts only when all of those responses have been
+taken, so a consumer that holds tpN_rsp_ready low delays the run. Every
+fill requested before the run has returned before it starts. No request is
+accepted while BIST runs, and L2 receives no fill request.
+
+When the run ends, the ports reopen with every valid bit clear, and every
+fetch misses until its sector has been read from L2 again. This includes
+fetches whose tags are zero, although the macros hold zeros after March
+C-. The configuration registers keep their values through a run. An
+MBIST_RUN while a run is waiting or in progress starts no second run.
+
+Resets
+------
+
+Each reset port may be asserted alone in mid-traffic while the other
+domains run. While a domain is in reset, none of its ports accepts a
+transfer.
+
+Core reset
+~~~~~~~~~~
+
+Within four core_clk cycles after core_rst_n falls, tpN_req_ready and
+tpN_rsp_valid are low, and they stay low while the core domain is in
+reset. Every request accepted and not yet answered, and every response not
+yet taken, is lost. The rule that every accepted request is answered holds
+between core resets. The configuration registers return to their reset
+values, the counters and STATUS[2] clear, and a BIST run in progress stops
+with done and the fail bits clear.
+
+The fill link keeps its FIFOs and credits. The cache goes on sending the
+fill requests already in its request FIFO. It stops returning fill
+credits while the core domain is in reset, so L2 can send beats only until
+its credits are spent.
+
+tpN_req_ready rises within 16 core_clk cycles after core_rst_n rises. A
+fetch accepted then, including one presented in the first cycle after the
+reset ends, misses, since every valid bit is clear. The cache first drops
+every beat of the sectors requested before the reset, and sends new fill
+requests only when all of those sectors have returned. The first fetches
+after a core reset are therefore answered from data that L2 reads after
+the reset, never from a fill requested before it. A configuration read
+returns the reset values.
+
+Fabric reset
+~~~~~~~~~~~~
+
+Within four fabric_clk cycles after fabric_rst_n falls, l2_req_valid and
+l2_fill_credit are low, and they stay low while fabric_rst_n is low. Both
+sides hold no credits, and STATUS[0] reads 0 until the link is up again. The core domain goes on.
+Hits are answered as usual, and misses wait in the banks. A sector that
+was partly received is dropped. Every fill request that was sent or queued
+before the reset is sent again after it, with its entry number and
+generation.
+
+After fabric_rst_n rises, the cache holds 4 request credits and L2 holds 8
+fill credits, the link comes up, STATUS[0] reads 1 and the banks send
+their open entries. L2 receives one request after the reset for each entry
+that was open, and no sector split by the reset is ever installed. Every
+request accepted before, during or after a fabric reset is answered. A
+fetch presented in the first cycle after the reset ends is answered as
+usual, at once on a hit and from a fill requested on the restarted link on
+a miss.
+
+TAP reset
+~~~~~~~~~
+
+trst_n low clears the TAP at once, into Test-Logic-Reset with IDCODE in the
+instruction register. The core and fabric domains are not affected. Traffic
+goes on, a BIST run in progress continues to its end, and a TAP reset never
+starts a run.
+
+After trst_n rises, the TAP follows TMS from the first rising tck edge. For
+example, TMS 0, 1, 0, 0 on the first four edges reaches Shift-DR with
+IDCODE selected, and the following edges shift out ``32'h107BC001`` from
+its least significant bit. MBIST_STATUS reads the state of the last run,
+which a TAP reset does not change.
