@@ -1,0 +1,220 @@
+// Configuration decoder. It takes one configuration packet at a time from
+// the queue heads (round-robin over the ports), answers reads at once and
+// holds the answer to a write until the new value has reached every bank.
+// An invalidate first waits until no bank has an entry of the previous
+// generation open. The answer then waits as a pending response of its port
+// until that port's grant logic grants source 8.
+module tbc_cfg_decoder (
+  input  wire         core_clk,
+  input  wire         rst_n,
+  input  wire [3:0]   head_valid,
+  input  wire [179:0] head_packet,
+  output wire [3:0]   take,
+  input  wire [3:0]   grant,
+  output wire [3:0]   pending,
+  output reg          rsp_valid,
+  output wire [1:0]   rsp_port,
+  output wire [175:0] rsp_data,
+  output reg  [6:0]   cfg_vwindow,
+  output reg          cfg_inval,
+  input  wire [7:0]   cfg_inval_busy,
+  input  wire [7:0]   cfg_hit,
+  input  wire [7:0]   cfg_miss,
+  input  wire         link_up,
+  input  wire         bist_running,
+  input  wire         bist_done_ever,
+  output wire         idle
+);
+
+  localparam [2:0] IDLE    = 3'd0;
+  localparam [2:0] EXECUTE = 3'd1;
+  localparam [2:0] INVAL   = 3'd2;
+  localparam [2:0] SETTLE  = 3'd3;
+  localparam [2:0] RESPOND = 3'd4;
+  localparam [2:0] PRESENT = 3'd5;
+
+  localparam [2:0] STATUS_CONFIG = 3'd3;
+  localparam [2:0] STATUS_ERROR  = 3'd4;
+
+  localparam [23:0] IDENT = 24'h7BC001;
+
+  reg [2:0] state;
+
+  // packet intake
+  wire [3:0] is_config;
+
+  genvar p;
+  generate
+    for (p = 0; p < 4; p = p + 1) begin : g_config
+      assign is_config[p] = head_valid[p] & (head_packet[45*p+44:45*p+43] != 2'b00);
+    end
+  endgenerate
+
+  tbc_rr_arbiter #(.WIDTH(4)) u_port_arbiter (
+    .clk     (core_clk),
+    .rst_n   (rst_n),
+    .request (is_config & {4{state == IDLE}}),
+    .advance (|take),
+    .grant   (take)
+  );
+
+  // op, address, data and tag of the packet taken
+  wire [44:0] packet = ({45{take[0]}} & head_packet[44:0])
+                     | ({45{take[1]}} & head_packet[89:45])
+                     | ({45{take[2]}} & head_packet[134:90])
+                     | ({45{take[3]}} & head_packet[179:135]);
+
+  reg [1:0]  op;
+  reg [5:0]  address;
+  reg [23:0] write_data;
+  reg [12:0] tag;
+  reg [1:0]  port;
+
+  always @(posedge core_clk) begin
+    if (take != 4'd0) begin
+      op <= packet[44:43];
+      address <= packet[42:37];
+      write_data <= packet[36:13];
+      tag <= packet[12:0];
+      port <= {take[3] | take[2], take[3] | take[1]};
+    end
+  end
+
+  // registers
+  reg        control;
+  reg [23:0] hit_count;
+  reg [23:0] miss_count;
+  reg [7:0]  hit_q;
+  reg [7:0]  miss_q;
+
+  wire is_read = op == 2'b10;
+  wire is_write = op == 2'b01;
+  wire known = address <= 6'h06;
+  wire writable = (address != 6'h00) & (address != 6'h06);
+  wire error = !(is_read | is_write) | !known | (is_write & !writable);
+  wire writing = (state == EXECUTE) & is_write & !error;
+
+  reg [23:0] read_value;
+
+  always @(*) begin
+    case (address[2:0])
+      3'd0:    read_value = IDENT;
+      3'd1:    read_value = {17'd0, cfg_vwindow};
+      3'd2:    read_value = {23'd0, control};
+      3'd4:    read_value = hit_count;
+      3'd5:    read_value = miss_count;
+      3'd6:    read_value = {21'd0, bist_done_ever, bist_running, link_up};
+      default: read_value = 24'd0;
+    endcase
+  end
+
+  // event counts of all banks, one cycle late
+  function [3:0] ones;
+    input [7:0] bits;
+    integer i;
+    begin
+      ones = 4'd0;
+      for (i = 0; i < 8; i = i + 1)
+        ones = ones + {3'd0, bits[i]};
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      hit_q <= 8'd0;
+      miss_q <= 8'd0;
+    end else begin
+      hit_q <= cfg_hit;
+      miss_q <= cfg_miss;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      cfg_vwindow <= 7'd0;
+      control <= 1'b0;
+      hit_count <= 24'd0;
+      miss_count <= 24'd0;
+    end else begin
+      if (writing & (address == 6'h01))
+        cfg_vwindow <= write_data[6:0];
+      if (writing & (address == 6'h02))
+        control <= write_data[0];
+      if (writing & (address == 6'h04))
+        hit_count <= write_data;
+      else if (control)
+        hit_count <= hit_count + {20'd0, ones(hit_q)};
+      if (writing & (address == 6'h05))
+        miss_count <= write_data;
+      else if (control)
+        miss_count <= miss_count + {20'd0, ones(miss_q)};
+    end
+  end
+
+  // Answer. A write waits SETTLE cycles, enough for the value or the
+  // invalidate pulse to pass the bank's input register and for
+  // cfg_inval_busy to follow before the next invalidate looks at it.
+  reg [2:0]  status;
+  reg [23:0] value;
+  reg [1:0]  settle_count;
+
+  always @(posedge core_clk) begin
+    if (state == EXECUTE) begin
+      status <= error ? STATUS_ERROR : STATUS_CONFIG;
+      value <= (is_read & !error) ? read_value : 24'd0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      cfg_inval <= 1'b0;
+      settle_count <= 2'd0;
+      rsp_valid <= 1'b0;
+    end else begin
+      cfg_inval <= 1'b0;
+      rsp_valid <= 1'b0;
+      settle_count <= settle_count + 2'd1;
+      case (state)
+        IDLE: begin
+          if (take != 4'd0)
+            state <= EXECUTE;
+        end
+        EXECUTE: begin
+          settle_count <= 2'd0;
+          if (!writing)
+            state <= RESPOND;
+          else if (address == 6'h03)
+            state <= INVAL;
+          else
+            state <= SETTLE;
+        end
+        INVAL: begin
+          settle_count <= 2'd0;
+          if (cfg_inval_busy == 8'd0) begin
+            cfg_inval <= 1'b1;
+            state <= SETTLE;
+          end
+        end
+        SETTLE: begin
+          if (settle_count == 2'd3)
+            state <= RESPOND;
+        end
+        RESPOND: begin
+          if (grant[port])
+            state <= PRESENT;
+        end
+        default: begin
+          rsp_valid <= 1'b1;
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign pending = (state == RESPOND) ? (4'd1 << port) : 4'd0;
+  assign rsp_port = port;
+  assign rsp_data = {120'd0, value, tag, 3'd0, status, 13'd0};
+  assign idle = state == IDLE;
+
+endmodule

@@ -1,0 +1,240 @@
+// L2 fill link. Misses wait in one place a bank, go round-robin into the
+// request FIFO and leave on l2_req_ under L2's request credits. Beats from
+// l2_fill_ enter the fill FIFO, whose freed places return as l2_fill_credit
+// pulses, and leave one a cycle on a registered broadcast to the bank that
+// l2_fill_info names. The FIFOs, the credits and the outstanding-sector
+// count belong to the fabric reset; after a core reset the link drops every
+// beat and forwards no miss until the count is back at zero.
+module tbc_fill_link (
+  input  wire          core_clk,
+  input  wire          core_rst_n,
+  input  wire          link_rst_n,
+  input  wire          fabric_clk,
+  input  wire          fabric_rst_n,
+  input  wire          scan_en,
+  // banks
+  input  wire [7:0]    miss_valid,
+  input  wire [295:0]  miss_data,
+  output reg  [7:0]    miss_credit,
+  output reg  [7:0]    fill_valid,
+  output reg  [1:0]    fill_beat,
+  output reg           fill_kind,
+  output reg  [4:0]    fill_entry,
+  output reg           fill_gen,
+  output reg  [29:0]   fill_addr,
+  output reg  [127:0]  fill_data,
+  output reg           fill_link_up,
+  output wire          idle,
+  // L2
+  output reg           l2_req_valid,
+  output reg  [39:0]   l2_req_data,
+  input  wire          l2_req_credit,
+  input  wire          l2_fill_valid,
+  input  wire [41:0]   l2_fill_info,
+  input  wire [127:0]  l2_fill_data,
+  output reg           l2_fill_credit
+);
+
+  // L2's request buffer
+  localparam [2:0] REQUEST_CREDITS = 3'd4;
+
+  // link state, core side
+  reg  [7:0] outstanding;
+  reg        draining;
+  wire       link_ready = link_rst_n & !draining;
+
+  // miss places
+  reg  [7:0]  place_valid;
+  wire [295:0] place_data;
+  wire [2:0]  request_level;
+  wire        request_full = request_level == 3'd4;
+  wire [7:0]  forward;
+
+  tbc_rr_arbiter #(.WIDTH(8)) u_miss_arbiter (
+    .clk     (core_clk),
+    .rst_n   (core_rst_n),
+    .request (place_valid & {8{link_ready & !request_full}}),
+    .advance (|forward),
+    .grant   (forward)
+  );
+
+  wire        forwarding = forward != 8'd0;
+  reg  [36:0] forward_data;
+  reg  [2:0]  forward_bank;
+  integer     b;
+
+  always @(*) begin
+    forward_data = 37'd0;
+    forward_bank = 3'd0;
+    for (b = 0; b < 8; b = b + 1) begin
+      forward_data = forward_data | ({37{forward[b]}} & place_data[37*b +: 37]);
+      forward_bank = forward_bank | ({3{forward[b]}} & b[2:0]);
+    end
+  end
+
+  // a bank sends an index address with [2:0] zero, which is its own number
+  wire [2:0]  low_address = forward_data[36] ? forward_data[2:0] : forward_bank;
+  wire [39:0] request_data = {forward_data[36], forward_bank, forward_data[35:3], low_address};
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      place_valid <= 8'd0;
+      miss_credit <= 8'd0;
+    end else begin
+      place_valid <= (place_valid & ~forward) | miss_valid;
+      miss_credit <= forward;
+    end
+  end
+
+  genvar g;
+  generate
+    for (g = 0; g < 8; g = g + 1) begin : g_place
+      wire place_clk;
+
+      tbc_clock_gate u_gate (
+        .clk         (core_clk),
+        .enable      (miss_valid[g]),
+        .test_enable (scan_en),
+        .gated_clk   (place_clk)
+      );
+
+      reg [36:0] data;
+
+      always @(posedge place_clk) begin
+        data <= miss_data[37*g+36:37*g];
+      end
+
+      assign place_data[37*g+36:37*g] = data;
+    end
+  endgenerate
+
+  // request FIFO, core to fabric
+  reg  [2:0]  request_credits;
+  wire        request_empty;
+  wire [39:0] request_word;
+  wire        sending = !request_empty & (request_credits != 3'd0);
+
+  tbc_async_fifo #(.WIDTH(40), .ADDR_BITS(2)) u_request_fifo (
+    .scan_en     (scan_en),
+    .wr_clk      (core_clk),
+    .wr_rst_n    (link_rst_n),
+    .wr_en       (forwarding),
+    .wr_data     (request_data),
+    .wr_level    (request_level),
+    .rd_clk      (fabric_clk),
+    .rd_rst_n    (fabric_rst_n),
+    .rd_en       (sending),
+    .rd_empty    (request_empty),
+    .rd_data     (request_word)
+  );
+
+  always @(posedge fabric_clk) begin
+    if (!fabric_rst_n) begin
+      request_credits <= REQUEST_CREDITS;
+      l2_req_valid <= 1'b0;
+    end else begin
+      request_credits <= request_credits - {2'b00, sending} + {2'b00, l2_req_credit};
+      l2_req_valid <= sending;
+    end
+  end
+
+  always @(posedge fabric_clk) begin
+    if (sending)
+      l2_req_data <= request_word;
+  end
+
+  // fill FIFO, fabric to core
+  wire         beat_ready;
+  wire         fill_empty;
+  wire [169:0] beat;
+  wire [3:0]   fill_level;
+  reg  [3:0]   uncredited;
+  wire         owing = uncredited != fill_level;
+
+  // no beat leaves while the link is in reset
+  assign beat_ready = !fill_empty & link_rst_n;
+
+  tbc_async_fifo #(.WIDTH(170), .ADDR_BITS(3)) u_fill_fifo (
+    .scan_en     (scan_en),
+    .wr_clk      (fabric_clk),
+    .wr_rst_n    (fabric_rst_n),
+    .wr_en       (l2_fill_valid),
+    .wr_data     ({l2_fill_info, l2_fill_data}),
+    .wr_level    (fill_level),
+    .rd_clk      (core_clk),
+    .rd_rst_n    (link_rst_n),
+    .rd_en       (beat_ready),
+    .rd_empty    (fill_empty),
+    .rd_data     (beat)
+  );
+
+  // Beats written and not yet credited. Every place that the read side has
+  // freed is owed to L2 as one pulse, at most one a cycle.
+  always @(posedge fabric_clk) begin
+    if (!fabric_rst_n) begin
+      uncredited <= 4'd0;
+      l2_fill_credit <= 1'b0;
+    end else begin
+      uncredited <= uncredited + {3'b000, l2_fill_valid} - {3'b000, owing};
+      l2_fill_credit <= owing;
+    end
+  end
+
+  // fill broadcast
+  wire [1:0] beat_number = beat[169:168];
+  wire       beat_kind = beat[167];
+  wire [2:0] beat_bank = beat[166:164];
+  wire       last_beat = beat_ready & (beat_number == {beat_kind, 1'b1});
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n)
+      fill_valid <= 8'd0;
+    else
+      fill_valid <= (beat_ready & !draining) ? (8'd1 << beat_bank) : 8'd0;
+  end
+
+  wire beat_clk;
+
+  tbc_clock_gate u_beat_gate (
+    .clk         (core_clk),
+    .enable      (beat_ready),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always @(posedge beat_clk) begin
+    fill_beat <= beat_number;
+    fill_kind <= beat_kind;
+    fill_entry <= beat[163:159];
+    fill_gen <= beat[158];
+    fill_addr <= beat[157:128];
+    fill_data <= beat[127:0];
+  end
+
+  // Sectors requested and not yet complete. The count keeps going through
+  // a core reset, so that the drain after it knows when the last old beat
+  // has gone.
+  always @(posedge core_clk) begin
+    if (!link_rst_n)
+      outstanding <= 8'd0;
+    else
+      outstanding <= outstanding + {7'd0, forwarding} - {7'd0, last_beat};
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n)
+      draining <= 1'b1;
+    else if (outstanding == 8'd0)
+      draining <= 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n)
+      fill_link_up <= 1'b0;
+    else
+      fill_link_up <= link_ready;
+  end
+
+  assign idle = (place_valid == 8'd0) & (outstanding == 8'd0) & (fill_valid == 8'd0);
+
+endmodule
