@@ -366,17 +366,11 @@ module tbc_top (
     .fail        (bist_result)
   );
 
-  // scan: chain k runs through segment k mod 2 of bank k/2
-  genvar k;
-  generate
-    for (k = 0; k < 16; k = k + 1) begin : g_scan
-      tbc_lockup u_lockup (
-        .clk      (core_clk),
-        .data_in  (bank_scan_out[k]),
-        .data_out (scan_out[k])
-      );
-    end
-  endgenerate
+  // scan: chain k enters segment k mod 2 of bank k/2 at scan_in[k]. The
+  // bank ends each segment with its own lockup latch, and the layout flow
+  // puts the top's share of chain k between bank_scan_out[k] and
+  // scan_out[k], so that every chain ends on a rising-edge flop.
+  assign scan_out = bank_scan_out;
 
   // banks
   tbc_bank u_bank0 (
