@@ -1,0 +1,105 @@
+# Minden-TBC top level: sign-off of the implementation
+# The bump map is written by the floorplan from the die size, with the
+# power grid's M9 straps.
+include = ["signoff/tbc_top.limits.toml", "flow/tbc_top/bumps.toml"]
+design = "designs/tbc_top.json"
+
+# An early run can take the bank's views from elsewhere with -D bank_views=DIR.
+[vars]
+bank_views = "build/tbc_bank/results/asap7/tbc_bank/base"
+
+[files]
+synth = "build/tbc_top/synth/tbc_top.v"
+def = "build/tbc_top/results/asap7/tbc_top/base/6_final.def"
+gds = "build/tbc_top/results/asap7/tbc_top/base/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/tbc_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tbc_top/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/tbc_top/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/tbc_top/bist.sdc"]
+
+# hardened bank and its SRAMs
+[[macro]]
+name = "tbc_bank"
+lef = "$bank_views/tbc_bank.lef"
+gds = "$bank_views/6_final.gds"
+lib = { slow = "$bank_views/tbc_bank_slow.lib", typical = "$bank_views/tbc_bank_typical.lib", fast = "$bank_views/tbc_bank_fast.lib" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["tb/models/fakeram_32x46.v"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's scan flops are swapped in and stitched with the bank segments after the floorplan"
+
+# asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func", "bist"]
+reason = "outside pins, asserted asynchronously into the reset synchronizers of their domains"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers, and the tester drives each domain's reset from its pin"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 TAP reset, which clears the TAP's flops directly as the standard intends; what the TAP sends to core_clk passes through synchronizers"
+
+# clock crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fill_link.u_request_fifo.wr_gray", "u_fill_link.u_request_fifo.rd_gray",
+        "u_fill_link.u_fill_fifo.wr_gray", "u_fill_link.u_fill_fifo.rd_gray",
+        "u_fill_link.u_request_fifo.wr_bin[2]", "u_fill_link.u_request_fifo.rd_bin[2]",
+        "u_fill_link.u_fill_fifo.wr_bin[3]", "u_fill_link.u_fill_fifo.rd_bin[3]"]
+reason = "FIFO pointers in Gray code, one tbc_sync a bit; the top bit of a Gray pointer equals that of its binary count, and synthesis keeps that bit in the binary register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.run_request", "u_bist_ctrl.done", "u_bist_ctrl.running"]
+reason = "MBIST_RUN request into core_clk, BIST done and running into tck, each a level held for several cycles of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fill_link.u_request_fifo.g_word[*].data", "u_fill_link.u_fill_fifo.g_word[*].data"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_ctrl.fail"]
+to = ["u_tap.dr"]
+reason = "fail bits are taken once at the end of a run and then held; the TAP captures them only behind the synchronized done"
+
+[[crossing]]
+scheme = "static"
+from = ["u_bank*.rsp_data[15]", "u_bank*.miss_data[35]"]
+reason = "constant bank outputs with no timing arc: status bit 2 (a bank never answers ERROR) and the top bit of the merge entry number (16 entries)"
+
+# power
+[power]
+workload = "test=workload"
