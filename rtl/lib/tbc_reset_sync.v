@@ -30,7 +30,22 @@ module tbc_reset_sync (
     retime_stage2 <= retime_stage1;
   end
 
-  // test mode: the port drives the reset directly
-  assign rst_n_out = test_mode ? rst_n_in : retime_stage2;
+  // Test mode bypass, built from kit cells. A synthesized multiplexer
+  // gains a consensus term that keeps the raw reset live in functional
+  // mode, where the case analysis on test_mode must cut it.
+  wire test_mode_n;
+
+  INVx1_ASAP7_75t_R u_test_mode_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B1 (test_mode_n),
+    .B2 (retime_stage2),
+    .Y  (rst_n_out)
+  );
 
 endmodule
