@@ -755,23 +755,25 @@ is budgeted across the two levels at the slow corner:
 - about 350 ps from the core_clk pin of the top to every core_clk register
   of both levels, the south strip included.
 
-The second budget comes from the output ports. A response must be at its
-pin 450 ps before the next edge, less the 30 ps setup uncertainty, which
-leaves 1000 - 450 - 30 = 520 ps after the clock edge at the core_clk pin.
-With the output register clocked within 350 ps, 170 ps remain for its
-clock-to-output delay, the pin buffer and the wire to the pin.
+Port budgets count from the mean clock arrival at the registers that
+launch or capture the port's data, not from the core_clk pin, so the
+insertion delay itself costs the ports nothing. What the budgets do limit
+is the spread of arrivals around that mean. A response must reach its pin
+450 ps before the next edge, which with the 30 ps setup uncertainty leaves
+1000 - 450 - 30 = 520 ps after the mean arrival for the output register's
+clock-to-output delay, the pin buffer and the wire, less whatever the
+register's own clock lags the mean. The insertion budgets above keep that
+lag small by keeping the south strip's branches short.
 
 A response could not cross from a bank to the south edge in one cycle and
 still meet that window, so the response crossbar has its spine register.
 The top's tree balances the spine registers to the banks' pin latency plus
 their internal latency, taken from the bank's timing view.
 
-Note that the port budgets are taken at the core_clk pin. With a minimum
-input delay of zero, an input path into a port register that is clocked
-350 ps after the pin needs as much minimum delay, so the port registers are
-given the shortest branches of the tree, near the clock entry, and the
-hold buffers on the request inputs are counted against the hold-buffer
-limit.
+With a minimum input delay of zero, an input that reaches its first
+register early needs hold margin only against that register's lag behind
+the mean arrival, so the port registers are placed on branches close to
+the mean.
 
 ===============================  ==============================================
 item                             figure

@@ -1,0 +1,98 @@
+# Minden-TBC top level, layout settings by stage
+
+TOP_FLOW_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+TOP_ROOT_DIR    := $(abspath $(TOP_FLOW_DIR)/../..)
+FLOW_COMMON_DIR := $(TOP_ROOT_DIR)/flow/common
+export FLOW_COMMON_DIR
+
+export DESIGN_NAME     = tbc_top
+export DESIGN_NICKNAME = tbc_top
+export PLATFORM        = asap7
+
+# Fixed thread count, so that runs repeat
+export NUM_CORES = 4
+
+# netlist and bank views, given by mk/top.mk
+export TOP_NETLIST
+export BANK_LEF
+export BANK_GDS
+export BANK_LIB_SLOW
+export BANK_LIB_FAST
+
+# Libraries and corners. RVT comes first, so taps, ties and fill are RVT.
+export ASAP7_USE_VT    = RVT LVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(BANK_LIB_SLOW)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(BANK_LIB_FAST)
+export ADDITIONAL_LIBS = $(BANK_LIB_SLOW)
+export ADDITIONAL_LEFS = $(BANK_LEF)
+export ADDITIONAL_GDS  = $(BANK_GDS)
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/layer_rc.tcl
+
+# DFFHQx4 has no scan twin, so flops must map to DFFHQN. The platform sets
+# this list after the design's settings, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+
+# M8 and M9 carry power only.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# synthesis, with the bank as a black box from its timing view
+export VERILOG_FILES       = $(sort $(wildcard $(TOP_ROOT_DIR)/rtl/top/*.v)) $(sort $(wildcard $(TOP_ROOT_DIR)/rtl/lib/*.v))
+export SDC_FILE            = $(TOP_ROOT_DIR)/constraints/tbc_top.sdc
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+
+# floorplan, from the bank outline
+TOP_DIE  := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl $(BANK_LEF) die)
+TOP_CORE := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl $(BANK_LEF) core)
+ifneq ($(words $(TOP_DIE) $(TOP_CORE)),8)
+$(error no top outline from the bank LEF $(BANK_LEF))
+endif
+export DIE_AREA  = $(TOP_DIE)
+export CORE_AREA = $(TOP_CORE)
+
+# pins, placed with the floorplan so that scan stitching finds them
+export FOOTPRINT_TCL       = $(TOP_FLOW_DIR)/pins.tcl
+export TOP_SOUTH_PIN_LAYER = M5
+export TOP_WEST_PIN_LAYER  = M4
+
+# scan flop swap
+export SCAN_FLOP_MAP      = DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
+export SCAN_ENABLE_PORT   = scan_en
+export POST_FLOORPLAN_TCL = $(FLOW_COMMON_DIR)/scan_swap.tcl
+
+# macro placement
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+
+# taps, and the port stage fenced into the south strip
+export TAPCELL_TCL       = $(TOP_FLOW_DIR)/tapcell.tcl
+export MACRO_ROWS_HALO_Y = 2.0
+export TOP_STRIP_CELLS   = g_port*.u_req_port.* g_port*.u_rsp_out.* u_fill_link.l2_*
+export POST_TAPCELL_TCL  = $(TOP_FLOW_DIR)/regions.tcl
+
+# power grid
+export PDN_TCL      = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_feeds.tcl
+export TOP_BUMPS    = $(TOP_FLOW_DIR)/bumps.toml
+
+# Global placement. The ports are buffered after it, with the scan-enable
+# tree.
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export DONT_BUFFER_PORTS      = 1
+
+# scan-enable tree on the timing-driven placement, and the strip's fence
+# widened to what placement put beside it
+export SCAN_ENABLE_BUFFER    = BUFx4f_ASAP7_75t_R
+export SCAN_ENABLE_FANOUT    = 24
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place_post.tcl
+
+# repair after placement
+export TNS_END_PERCENT = 100
+
+# detailed placement, and the report of the placed top
+export PRE_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/strip_side.tcl
+export PLACE_REPORT          = 3_top_place.rpt
+export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON_DIR)/report_place.tcl
