@@ -5,7 +5,7 @@
 // to finish, keep the 64 fail bits and reopen the ports.
 module tbc_bist_ctrl (
   input  wire        core_clk,
-  input  wire        rst_n,
+  input  wire        reset_n,
   input  wire        run_request,
   input  wire        top_idle,
   input  wire [7:0]  bank_idle,
@@ -18,6 +18,13 @@ module tbc_bist_ctrl (
   output reg         done_ever,
   output reg  [63:0] fail
 );
+
+  // reset stage
+  reg rst_n;
+
+  always @(posedge core_clk) begin
+    rst_n <= reset_n;
+  end
 
   localparam [2:0] IDLE  = 3'd0;
   localparam [2:0] DRAIN = 3'd1;

@@ -6,7 +6,7 @@
 // until that port's grant logic grants source 8.
 module tbc_cfg_decoder (
   input  wire         core_clk,
-  input  wire         rst_n,
+  input  wire         reset_n,
   input  wire [3:0]   head_valid,
   input  wire [179:0] head_packet,
   output wire [3:0]   take,
@@ -25,6 +25,13 @@ module tbc_cfg_decoder (
   input  wire         bist_done_ever,
   output wire         idle
 );
+
+  // reset stage
+  reg rst_n;
+
+  always @(posedge core_clk) begin
+    rst_n <= reset_n;
+  end
 
   localparam [2:0] IDLE    = 3'd0;
   localparam [2:0] EXECUTE = 3'd1;

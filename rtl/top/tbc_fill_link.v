@@ -4,13 +4,14 @@
 // pulses, and leave one a cycle on a registered broadcast to the bank that
 // l2_fill_info names. The FIFOs, the credits and the outstanding-sector
 // count belong to the fabric reset; after a core reset the link drops every
-// beat and forwards no miss until the count is back at zero.
+// beat and forwards no miss until the count is back at zero. While the link
+// is down every miss place is emptied and its bank's credit returned.
 module tbc_fill_link (
   input  wire          core_clk,
-  input  wire          core_rst_n,
-  input  wire          link_rst_n,
+  input  wire          core_reset_n,
+  input  wire          link_reset_n,
   input  wire          fabric_clk,
-  input  wire          fabric_rst_n,
+  input  wire          fabric_reset_n,
   input  wire          scan_en,
   // banks
   input  wire [7:0]    miss_valid,
@@ -35,12 +36,27 @@ module tbc_fill_link (
   output reg           l2_fill_credit
 );
 
+  // reset stages
+  reg core_rst_n;
+  reg link_rst_n;
+  reg fabric_rst_n;
+
+  always @(posedge core_clk) begin
+    core_rst_n <= core_reset_n;
+    link_rst_n <= link_reset_n;
+  end
+
+  always @(posedge fabric_clk) begin
+    fabric_rst_n <= fabric_reset_n;
+  end
+
   // L2's request buffer
   localparam [2:0] REQUEST_CREDITS = 3'd4;
 
   // link state, core side
   reg  [7:0] outstanding;
   reg        draining;
+  reg  [1:0] settle;
   wire       link_ready = link_rst_n & !draining;
 
   // miss places
@@ -53,7 +69,7 @@ module tbc_fill_link (
   tbc_rr_arbiter #(.WIDTH(8)) u_miss_arbiter (
     .clk     (core_clk),
     .rst_n   (core_rst_n),
-    .request (place_valid & {8{link_ready & !request_full}}),
+    .request (place_valid & {8{fill_link_up & link_rst_n & !request_full}}),
     .advance (|forward),
     .grant   (forward)
   );
@@ -76,13 +92,17 @@ module tbc_fill_link (
   wire [2:0]  low_address = forward_data[36] ? forward_data[2:0] : forward_bank;
   wire [39:0] request_data = {forward_data[36], forward_bank, forward_data[35:3], low_address};
 
+  // A miss that is queued or arrives while the link is down is dropped and
+  // its credit returned, because the bank sends the entry again.
+  wire [7:0] drop = {8{!fill_link_up}} & (place_valid | miss_valid);
+
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       place_valid <= 8'd0;
       miss_credit <= 8'd0;
     end else begin
-      place_valid <= (place_valid & ~forward) | miss_valid;
-      miss_credit <= forward;
+      place_valid <= {8{fill_link_up}} & ((place_valid & ~forward) | miss_valid);
+      miss_credit <= forward | drop;
     end
   end
 
@@ -184,7 +204,6 @@ module tbc_fill_link (
   wire [1:0] beat_number = beat[169:168];
   wire       beat_kind = beat[167];
   wire [2:0] beat_bank = beat[166:164];
-  wire       last_beat = beat_ready & (beat_number == {beat_kind, 1'b1});
 
   always @(posedge core_clk) begin
     if (!core_rst_n)
@@ -213,7 +232,19 @@ module tbc_fill_link (
 
   // Sectors requested and not yet complete. The count keeps going through
   // a core reset, so that the drain after it knows when the last old beat
-  // has gone.
+  // has gone. A sector is counted complete from the broadcast register, one
+  // cycle after its last beat left the FIFO, so that no path runs from the
+  // fabric-clocked FIFO words into the counter.
+  reg  beat_read;
+  wire last_beat = beat_read & (fill_beat == {fill_kind, 1'b1});
+
+  always @(posedge core_clk) begin
+    if (!link_rst_n)
+      beat_read <= 1'b0;
+    else
+      beat_read <= beat_ready;
+  end
+
   always @(posedge core_clk) begin
     if (!link_rst_n)
       outstanding <= 8'd0;
@@ -228,11 +259,18 @@ module tbc_fill_link (
       draining <= 1'b0;
   end
 
+  // Link up waits three cycles after the link is ready, so that it stays
+  // low for at least four. A miss sent just before the bank saw link down
+  // then still finds it low here, and its credit is back in the bank
+  // before the bank sees link up.
   always @(posedge core_clk) begin
-    if (!core_rst_n)
+    if (!core_rst_n | !link_ready) begin
+      settle <= 2'd3;
       fill_link_up <= 1'b0;
-    else
-      fill_link_up <= link_ready;
+    end else begin
+      settle <= settle - {1'b0, settle != 2'd0};
+      fill_link_up <= settle == 2'd0;
+    end
   end
 
   assign idle = (place_valid == 8'd0) & (outstanding == 8'd0) & (fill_valid == 8'd0);

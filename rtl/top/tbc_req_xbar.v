@@ -5,7 +5,7 @@
 // (response starvation guard) is passed over for one cycle.
 module tbc_req_xbar (
   input  wire         core_clk,
-  input  wire         rst_n,
+  input  wire         reset_n,
   input  wire [3:0]   head_valid,
   input  wire [191:0] head_data,
   input  wire [3:0]   hold,
@@ -38,6 +38,12 @@ module tbc_req_xbar (
     for (b = 0; b < 8; b = b + 1) begin : g_bank
       wire [3:0] request;
       wire [3:0] grant;
+      reg        rst_n;
+
+      // reset stage of this bank's slice
+      always @(posedge core_clk) begin
+        rst_n <= reset_n;
+      end
 
       for (p = 0; p < 4; p = p + 1) begin : g_request
         assign request[p] = head_fetch[p] & (head_bank[3*p+2:3*p] == b) & bank_req_ready[4*b+p];

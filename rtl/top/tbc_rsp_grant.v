@@ -6,7 +6,7 @@
 // leaves on tpN_rsp_, or until the spine shows that it found nothing.
 module tbc_rsp_grant (
   input  wire       core_clk,
-  input  wire       rst_n,
+  input  wire       reset_n,
   input  wire       fetch_taken,
   input  wire [2:0] fetch_bank,
   input  wire [7:0] bank_pending,
@@ -18,6 +18,13 @@ module tbc_rsp_grant (
   output reg        hold,
   output wire       busy
 );
+
+  // reset stage
+  reg rst_n;
+
+  always @(posedge core_clk) begin
+    rst_n <= reset_n;
+  end
 
   // The spine register and the five places of tbc_rsp_out. A place taken
   // by the decision of cycle d is free again for the decision of cycle d+6,

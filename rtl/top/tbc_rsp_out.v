@@ -1,10 +1,13 @@
-// Response output stage of one traversal port: the output register and
-// four places behind it. The spine register ahead of it is taken only when
-// the registers alone show a free place, so that tpN_rsp_ready stays in
-// the south strip and spine_room crosses the spine once.
+// Response output stage of one traversal port, in the south strip: the
+// output register and four places behind it. Every response from the
+// spine register is written into a place, and the output register copies
+// the next response from a place, or straight from the spine register when
+// no place holds one. tpN_rsp_ready only enables the clock of the output
+// register. The places and pointers follow one cycle later through
+// "taken", so that no counter or gate enable waits for the consumer.
 module tbc_rsp_out (
   input  wire         core_clk,
-  input  wire         rst_n,
+  input  wire         reset_n,
   input  wire         scan_en,
   input  wire         spine_valid,
   input  wire [162:0] spine_data,
@@ -15,47 +18,72 @@ module tbc_rsp_out (
   output reg          response_taken
 );
 
-  reg [162:0] head;
+  // reset stage
+  reg rst_n;
+
+  always @(posedge core_clk) begin
+    rst_n <= reset_n;
+  end
+
+  reg  [162:0] head;
   wire [651:0] place;
-  reg [1:0]   write_ptr;
-  reg [1:0]   read_ptr;
-  reg [2:0]   count;
+  reg  [1:0]   write_ptr;
+  reg  [1:0]   read_ptr;
+  reg  [2:0]   count;
+  reg          taken;
 
   // bits [12:0] of a response are zero
   assign tp_rsp_data = {head, 13'd0};
 
-  assign spine_room = !tp_rsp_valid | (count != 3'd4);
+  // The place of the response that the output register took last cycle is
+  // still counted, and a full stage may overwrite it now.
+  assign spine_room = !tp_rsp_valid | (count != 3'd4) | taken;
 
-  wire spine_taken = spine_valid & spine_room;
+  wire       spine_taken = spine_valid & spine_room;
+  wire       waiting = count != {2'b00, taken};
+  wire [1:0] next_ptr = read_ptr + {1'b0, taken};
+  wire       next_valid = waiting | spine_taken;
+  wire [162:0] next_data = waiting ? place[163*next_ptr +: 163] : spine_data;
 
-  wire pop = tp_rsp_valid & tp_rsp_ready;
-  wire head_free = !tp_rsp_valid | pop;
-  wire waiting = count != 3'd0;
-  wire from_place = head_free & waiting;
-  wire from_spine = head_free & !waiting & spine_taken;
-  wire to_place = spine_taken & !from_spine;
+  // consumer side
+  wire load = next_valid & (!tp_rsp_valid | tp_rsp_ready);
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
       tp_rsp_valid <= 1'b0;
       response_taken <= 1'b0;
+      taken <= 1'b0;
+    end else begin
+      tp_rsp_valid <= next_valid | (tp_rsp_valid & !tp_rsp_ready);
+      response_taken <= tp_rsp_valid & tp_rsp_ready;
+      taken <= load;
+    end
+  end
+
+  wire head_clk;
+
+  tbc_clock_gate u_head_gate (
+    .clk         (core_clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always @(posedge head_clk) begin
+    head <= next_data;
+  end
+
+  // places, from registered state only
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
       write_ptr <= 2'd0;
       read_ptr <= 2'd0;
       count <= 3'd0;
     end else begin
-      tp_rsp_valid <= !head_free | waiting | spine_taken;
-      response_taken <= pop;
-      write_ptr <= write_ptr + {1'b0, to_place};
-      read_ptr <= read_ptr + {1'b0, from_place};
-      count <= count + {2'b00, to_place} - {2'b00, from_place};
+      write_ptr <= write_ptr + {1'b0, spine_taken};
+      read_ptr <= next_ptr;
+      count <= count + {2'b00, spine_taken} - {2'b00, taken};
     end
-  end
-
-  always @(posedge core_clk) begin
-    if (from_place)
-      head <= place[163*read_ptr +: 163];
-    else if (from_spine)
-      head <= spine_data;
   end
 
   // one clock gate a place
@@ -66,7 +94,7 @@ module tbc_rsp_out (
 
       tbc_clock_gate u_gate (
         .clk         (core_clk),
-        .enable      (to_place & (write_ptr == i)),
+        .enable      (spine_taken & (write_ptr == i)),
         .test_enable (scan_en),
         .gated_clk   (place_clk)
       );

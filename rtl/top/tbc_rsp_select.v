@@ -5,7 +5,7 @@ module tbc_rsp_select #(
   parameter [1:0] PORT = 2'd0
 ) (
   input  wire          core_clk,
-  input  wire          rst_n,
+  input  wire          reset_n,
   input  wire          scan_en,
   input  wire [8:0]    select,
   input  wire [8:0]    source_valid,
@@ -16,6 +16,13 @@ module tbc_rsp_select #(
   output reg           spine_valid,
   output reg  [162:0]  spine_data
 );
+
+  // reset stage
+  reg rst_n;
+
+  always @(posedge core_clk) begin
+    rst_n <= reset_n;
+  end
 
   // the data follows the registered select alone, to keep the bank's
   // rsp_valid and rsp_port out of the wide multiplexer

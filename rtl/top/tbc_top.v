@@ -1,9 +1,9 @@
 // Minden-TBC top level: port stage, request and response crossbars, fill
 // link, configuration decoder, TAP and BIST controller around eight banks.
-// A fetch accepted on tpN_req_ in cycle c is at its spine queue head in
-// c+1 and on the bank's req_ in c+2 when the bank is ready. A hit leaves
-// the bank ten cycles later, passes the spine register and is on tpN_rsp_
-// in c+14.
+// A fetch accepted on tpN_req_ in cycle c is in its port register in c+1,
+// at its spine queue head in c+2 and on the bank's req_ in c+3 when the
+// bank is ready. A hit leaves the bank ten cycles later, passes the spine
+// register and is on tpN_rsp_ in c+15.
 module tbc_top (
   input  wire         core_clk,
   input  wire         core_rst_n,
@@ -59,7 +59,7 @@ module tbc_top (
 
   // resets
   wire core_reset_n;
-  wire link_rst_n;
+  wire link_reset_n;
   wire fabric_reset_n;
 
   tbc_reset_sync u_core_reset_sync (
@@ -73,7 +73,7 @@ module tbc_top (
     .clk       (core_clk),
     .rst_n_in  (fabric_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (link_rst_n)
+    .rst_n_out (link_reset_n)
   );
 
   tbc_reset_sync u_fabric_reset_sync (
@@ -83,14 +83,12 @@ module tbc_top (
     .rst_n_out (fabric_reset_n)
   );
 
-  // One register stage carries the core reset to the banks, and the top
-  // takes its own copy from a register of the same stage, so that both
-  // levels leave reset in the same cycle.
-  reg       rst_n;
+  // Every bank and every top unit takes the synchronized core reset through
+  // one register stage of its own, placed beside it, so that all of them
+  // leave reset in the same cycle.
   reg [7:0] bank_rst_n;
 
   always @(posedge core_clk) begin
-    rst_n <= core_reset_n;
     bank_rst_n <= {8{core_reset_n}};
   end
 
@@ -156,7 +154,8 @@ module tbc_top (
   wire         bist_done_ever;
   wire [63:0]  bist_result;
   wire         run_request;
-  wire [3:0]   accept;
+  wire [3:0]   port_valid;
+  wire [191:0] port_data;
   wire [3:0]   credit_return;
   wire [3:0]   head_valid;
   wire [191:0] head_data;
@@ -184,20 +183,23 @@ module tbc_top (
     for (p = 0; p < 4; p = p + 1) begin : g_port
       tbc_req_port u_req_port (
         .core_clk      (core_clk),
-        .rst_n         (rst_n),
+        .reset_n       (core_reset_n),
+        .scan_en       (scan_en),
         .close         (bist_running),
         .tp_req_valid  (tp_req_valid[p]),
         .tp_req_ready  (tp_req_ready[p]),
+        .tp_req_data   (tp_req_data[48*p+47:48*p]),
         .credit_return (credit_return[p]),
-        .accept        (accept[p])
+        .port_valid    (port_valid[p]),
+        .port_data     (port_data[48*p+47:48*p])
       );
 
       tbc_req_queue u_req_queue (
         .core_clk      (core_clk),
-        .rst_n         (rst_n),
+        .reset_n       (core_reset_n),
         .scan_en       (scan_en),
-        .accept        (accept[p]),
-        .tp_req_data   (tp_req_data[48*p+47:48*p]),
+        .port_valid    (port_valid[p]),
+        .port_data     (port_data[48*p+47:48*p]),
         .pop           (fetch_taken[p] | config_take[p]),
         .head_valid    (head_valid[p]),
         .head_data     (head_data[48*p+47:48*p]),
@@ -206,7 +208,7 @@ module tbc_top (
 
       tbc_rsp_grant u_rsp_grant (
         .core_clk       (core_clk),
-        .rst_n          (rst_n),
+        .reset_n        (core_reset_n),
         .fetch_taken    (fetch_taken[p]),
         .fetch_bank     (head_data[48*p+18:48*p+16]),
         .bank_pending   ({rsp_pending[28+p], rsp_pending[24+p], rsp_pending[20+p], rsp_pending[16+p],
@@ -222,13 +224,13 @@ module tbc_top (
 
       tbc_rsp_select #(.PORT(p)) u_rsp_select (
         .core_clk     (core_clk),
-        .rst_n        (rst_n),
+        .reset_n      (core_reset_n),
         .scan_en      (scan_en),
         .select       (select[9*p+8:9*p]),
         .source_valid ({config_rsp_valid, rsp_valid}),
         .source_port  ({config_rsp_port, rsp_port}),
         .source_data  ({config_rsp_data, rsp_data}),
-        .spine_room  (spine_room[p]),
+        .spine_room   (spine_room[p]),
         .arrived      (arrived[p]),
         .spine_valid  (spine_valid[p]),
         .spine_data   (spine_data[163*p+162:163*p])
@@ -236,11 +238,11 @@ module tbc_top (
 
       tbc_rsp_out u_rsp_out (
         .core_clk       (core_clk),
-        .rst_n          (rst_n),
+        .reset_n        (core_reset_n),
         .scan_en        (scan_en),
         .spine_valid    (spine_valid[p]),
         .spine_data     (spine_data[163*p+162:163*p]),
-        .spine_room    (spine_room[p]),
+        .spine_room     (spine_room[p]),
         .tp_rsp_ready   (tp_rsp_ready[p]),
         .tp_rsp_valid   (tp_rsp_valid[p]),
         .tp_rsp_data    (tp_rsp_data[176*p+175:176*p]),
@@ -269,7 +271,7 @@ module tbc_top (
   // request crossbar
   tbc_req_xbar u_req_xbar (
     .core_clk       (core_clk),
-    .rst_n          (rst_n),
+    .reset_n        (core_reset_n),
     .head_valid     (head_valid),
     .head_data      (head_data),
     .hold           (hold),
@@ -285,7 +287,7 @@ module tbc_top (
   // configuration
   tbc_cfg_decoder u_cfg_decoder (
     .core_clk       (core_clk),
-    .rst_n          (rst_n),
+    .reset_n        (core_reset_n),
     .head_valid     (head_valid),
     .head_packet    (head_packet),
     .take           (config_take),
@@ -308,10 +310,10 @@ module tbc_top (
   // fill link
   tbc_fill_link u_fill_link (
     .core_clk       (core_clk),
-    .core_rst_n     (rst_n),
-    .link_rst_n     (link_rst_n),
+    .core_reset_n   (core_reset_n),
+    .link_reset_n   (link_reset_n),
     .fabric_clk     (fabric_clk),
-    .fabric_rst_n   (fabric_reset_n),
+    .fabric_reset_n (fabric_reset_n),
     .scan_en        (scan_en),
     .miss_valid     (miss_valid),
     .miss_data      (miss_data),
@@ -347,12 +349,12 @@ module tbc_top (
     .bist_fail    (bist_result)
   );
 
-  wire top_idle = (head_valid == 4'd0) & (req_valid == 8'd0)
+  wire top_idle = (port_valid == 4'd0) & (head_valid == 4'd0) & (req_valid == 8'd0)
                 & (grant_busy == 4'd0) & config_idle & link_idle;
 
   tbc_bist_ctrl u_bist_ctrl (
     .core_clk    (core_clk),
-    .rst_n       (rst_n),
+    .reset_n     (core_reset_n),
     .run_request (run_request),
     .top_idle    (top_idle),
     .bank_idle   (bist_idle),
