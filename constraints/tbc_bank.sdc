@@ -28,12 +28,12 @@ set_load 5 [all_outputs]
 
 # bank ports
 source /opt/signoff/sdc.tcl
-set data_inputs [get_ports {core_rst_n req_valid req_port req_addr req_tri req_tag rsp_grant
+set data_inputs [get_ports -filter "direction == input" {core_rst_n req_valid req_port req_addr req_tri req_tag rsp_grant
   miss_credit fill_* cfg_vwindow cfg_inval bist_mode bist_start scan_in}]
 set core_edge [at_mean_arrival core_clk]
 set_input_delay {*}$core_edge -max 600 $data_inputs
 set_input_delay {*}$core_edge -min 0 $data_inputs
-set data_outputs [get_ports -filter "direction == output" {req_* rsp_* miss_* cfg_* bist_*}]
+set data_outputs [get_ports -filter "direction == output" {req_* rsp_* miss_* fill_* cfg_* bist_*}]
 set_output_delay {*}$core_edge -max 650 $data_outputs
 set_output_delay {*}$core_edge -min 0 $data_outputs
 

@@ -225,6 +225,8 @@ fill_addr           in   30     sector address as on the link; for an
                                 index sector ``[2:0]`` is not used
 fill_data           in   128    beat data
 fill_link_up        in   1      fabric domain out of reset, link running
+fill_ready          out  1      high in cycle t: beat 0 of a sector presented
+                                in cycle t+1 is accepted
 cfg_vwindow         in   7      vertex window
 cfg_inval           in   1      one-cycle invalidate
 cfg_inval_busy      out  1      an entry of the previous generation is open
@@ -262,6 +264,23 @@ leaves in cycle 9 without waiting. It grants in other cycles to banks whose
 rsp_pending bit is set. A grant that finds nothing to send is lost. The bank
 presents at most one response a cycle, a fresh hit first when its port is
 granted.
+
+Fill handshake
+~~~~~~~~~~~~~~
+
+The top presents beat 0 of a sector to a bank in cycle t+1 only if the
+bank's fill_ready was high in cycle t. A high fill_ready means that a sector
+buffer is kept for that beat, in addition to the one taken by a beat 0
+presented in cycle t. The later beats of the sector follow beat 0 without a
+handshake and are always accepted. fill_ready is low during reset, while
+fill_link_up is low and while bist_mode is high.
+
+While beat 0 waits for its bank, the beats of other banks behind it in the
+fill FIFO wait too. The wait is short, because fill ops take the first
+issue slot in a bank and free their buffers in a fixed number of cycles.
+In the drain after a core reset the top drops beats without the handshake.
+A bank sends one fill request for each merge entry that it allocates, and
+sends it again only after fill_link_up has been low.
 
 Configuration registers
 -----------------------

@@ -20,7 +20,7 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 set_input_delay {*}$core_edge -max 600 [all_inputs -no_clocks]
 set_input_delay {*}$core_edge -min 0 [all_inputs -no_clocks]
-set data_outputs [get_ports -filter "direction == output" {req_* rsp_* miss_* cfg_* bist_*}]
+set data_outputs [get_ports -filter "direction == output" {req_* rsp_* miss_* fill_* cfg_* bist_*}]
 set_output_delay {*}$core_edge -max 650 $data_outputs
 set_output_delay {*}$core_edge -min 0 $data_outputs
 

@@ -20,7 +20,7 @@ source /opt/signoff/sdc.tcl
 set scan_edge [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_edge -max 5000 [all_inputs -no_clocks]
 set_input_delay {*}$scan_edge -min 0 [all_inputs -no_clocks]
-set data_outputs [get_ports -filter "direction == output" {req_* rsp_* miss_* cfg_* bist_*}]
+set data_outputs [get_ports -filter "direction == output" {req_* rsp_* miss_* fill_* cfg_* bist_*}]
 set_output_delay {*}$scan_edge -max 5000 $data_outputs
 set_output_delay {*}$scan_edge -min 0 $data_outputs
 

@@ -33,6 +33,7 @@ module tbc_bank #(
   input  wire [29:0]  fill_addr,
   input  wire [127:0] fill_data,
   input  wire         fill_link_up,
+  output wire         fill_ready,
 
   input  wire [6:0]   cfg_vwindow,
   input  wire         cfg_inval,
@@ -89,7 +90,7 @@ module tbc_bank #(
   wire        issue_retry;
   wire [WAIT_BITS-1:0] issue_widx;
   wire [WAIT_BITS-1:0] next_widx;
-  wire        issue_buf;
+  wire [1:0]  issue_buf;
   wire [3:0]  issue_ready;
   wire        sched_busy;
   wire [8:0]  hold_pool;
@@ -103,7 +104,7 @@ module tbc_bank #(
   wire [WAIT_BITS:0] wait_count;
   wire [4*(WAIT_BITS+1)-1:0] wait_count_port;
   wire        fill_cand;
-  wire        fill_cand_buf;
+  wire [1:0]  fill_cand_buf;
   wire        wait_cand;
   wire        wait_cand_retry;
   wire [WAIT_BITS-1:0] wait_pick;
@@ -175,7 +176,7 @@ module tbc_bank #(
   wire         idata_ce;
   wire         idata_we;
   wire [5:0]   idata_addr;
-  wire         idata_buf;
+  wire [1:0]   idata_buf;
   wire [255:0] idata_wd;
   wire [255:0] idata_rd;
   wire         vtag0_ce;
@@ -190,7 +191,7 @@ module tbc_bank #(
   wire [1:0]   vdata_ce;
   wire         vdata_we;
   wire [5:0]   vdata_addr;
-  wire         vdata_buf;
+  wire [1:0]   vdata_buf;
   wire [255:0] vdata_wd_low;
   wire [255:0] vdata_wd_high;
   wire [255:0] vdata0_rd;
@@ -209,7 +210,7 @@ module tbc_bank #(
   wire [11:0]  act_slots;
   wire         release_valid;
   wire [4:0]   release_entry;
-  wire         release_buf;
+  wire [1:0]   release_buf;
   wire         fresh_valid;
   wire         fresh_first;
   wire [1:0]   fresh_port;
@@ -309,7 +310,6 @@ module tbc_bank #(
   wire                        act_park;
   wire [4:0]                  act_entry;
   wire                        act_release_now;
-  wire                        fill_drop;
   wire                        fill_done;
   wire [4:0]                  fill_done_entry;
   wire [MERGE_ENTRIES-1:0]    entry_issued;
@@ -338,7 +338,6 @@ module tbc_bank #(
     .act_release_now (act_release_now),
     .release_valid   (release_valid),
     .release_entry   (release_entry),
-    .fill_drop       (fill_drop),
     .fill_done       (fill_done),
     .fill_entry      (fill_done_entry),
     .entry_issued    (entry_issued),
@@ -420,8 +419,8 @@ module tbc_bank #(
     .entry_gen     (entry_gen),
     .entry_addr    (entry_addr),
     .done          (fill_done),
-    .drop          (fill_drop),
     .done_entry    (fill_done_entry),
+    .ready         (fill_ready),
     .cand          (fill_cand),
     .cand_buf      (fill_cand_buf),
     .take          (take_fill),

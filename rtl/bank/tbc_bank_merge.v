@@ -28,7 +28,6 @@ module tbc_bank_merge #(
   input  wire                 release_valid,
   input  wire [4:0]           release_entry,
 
-  input  wire                 fill_drop,
   input  wire                 fill_done,
   input  wire [4:0]           fill_entry,
   output wire [ENTRIES-1:0]   entry_issued,
@@ -166,8 +165,6 @@ module tbc_bank_merge #(
         state[i] <= FREE;
       end else if (fill_done & (fill_entry == i[4:0])) begin
         state[i] <= FILLING;
-      end else if (fill_drop & (fill_entry == i[4:0])) begin
-        state[i] <= WAIT;
       end else if (~link_up & entry_issued[i]) begin
         state[i] <= WAIT;
       end else if (send & current[i]) begin

@@ -20,7 +20,7 @@ module tbc_bank_pipe #(
   input  wire         issue_replay,
   input  wire         issue_retry,
   input  wire [WAIT_BITS-1:0] issue_widx,
-  input  wire         issue_buf,
+  input  wire [1:0]   issue_buf,
   input  wire [3:0]   issue_ready,
   input  wire         req_valid,
   input  wire [1:0]   req_port,
@@ -46,7 +46,7 @@ module tbc_bank_pipe #(
   output wire         idata_ce,
   output wire         idata_we,
   output wire [5:0]   idata_addr,
-  output wire         idata_buf,
+  output wire [1:0]   idata_buf,
   input  wire [255:0] idata_rd,
   output wire         vtag0_ce,
   output wire         vtag0_we,
@@ -60,7 +60,7 @@ module tbc_bank_pipe #(
   output wire [1:0]   vdata_ce,
   output wire         vdata_we,
   output wire [5:0]   vdata_addr,
-  output wire         vdata_buf,
+  output wire [1:0]   vdata_buf,
   input  wire [255:0] vdata0_rd,
   input  wire [255:0] vdata1_rd,
   input  wire [255:0] vdata2_rd,
@@ -82,7 +82,7 @@ module tbc_bank_pipe #(
 
   output wire         release_valid,
   output wire [4:0]   release_entry,
-  output wire         release_buf,
+  output wire [1:0]   release_buf,
 
   output wire         rsp_valid,
   output wire         rsp_first,
@@ -110,7 +110,7 @@ module tbc_bank_pipe #(
   reg  [7:0]   st_retry;
   reg  [7:3]   st_imiss;
   reg          st_vmiss;
-  reg  [6:0]   st_buf;
+  reg  [13:0]  st_buf;
   reg  [6:0]   st_gen;
   reg  [WAIT_BITS-1:0] st_widx [0:7];
   reg  [1:0]   st_port [0:8];
@@ -172,7 +172,7 @@ module tbc_bank_pipe #(
   assign idata_ce = (ilook & ihit) | iinstall;
   assign idata_we = iinstall;
   assign idata_addr = {iinstall ? ivictim : ihit1, iset};
-  assign idata_buf = st_buf[2];
+  assign idata_buf = st_buf[5:4];
 
   // cycle 3: triangle entry
   wire        ientry_take = st_valid[3] & ~st_fill[3] & ~st_vside[3] & ~st_imiss[3];
@@ -233,11 +233,11 @@ module tbc_bank_pipe #(
   assign vdata_ce = {vtouch & vtouch_way[1], vtouch & ~vtouch_way[1]};
   assign vdata_we = vinstall;
   assign vdata_addr = {vtouch_way[0], vset};
-  assign vdata_buf = st_buf[6];
+  assign vdata_buf = st_buf[13:12];
 
   assign release_valid = st_valid[6] & st_fill[6];
   assign release_entry = st_entry[6];
-  assign release_buf = st_buf[6];
+  assign release_buf = st_buf[13:12];
 
   assign search_vertex = st_vside[6];
   assign search_addr = st_addr[6];
@@ -317,7 +317,7 @@ module tbc_bank_pipe #(
     st_replay <= {st_replay[7:0], issue_replay};
     st_retry <= {st_retry[6:0], issue_retry};
     st_imiss[7:4] <= st_imiss[6:3];
-    st_buf <= {st_buf[5:0], issue_buf};
+    st_buf <= {st_buf[11:0], issue_buf};
     st_gen <= {st_gen[5:0], buf_gen};
 
     // issue register

@@ -44,13 +44,13 @@ module tbc_bank_sched #(
   output reg                  issue_replay,
   output reg                  issue_retry,
   output reg  [WAIT_BITS-1:0] issue_widx,
-  output reg                  issue_buf,
+  output reg  [1:0]           issue_buf,
   output reg  [3:0]           issue_ready,
   output wire                 busy,
 
   input  wire                 wait_cand_retry,
   input  wire [WAIT_BITS-1:0] wait_pick,
-  input  wire                 fill_cand_buf,
+  input  wire [1:0]           fill_cand_buf,
   output reg  [WAIT_BITS-1:0] next_widx
 );
 
@@ -60,7 +60,7 @@ module tbc_bank_sched #(
   reg        next_replay;
   reg        next_retry;
   reg [1:0]  next_port;
-  reg        next_buf;
+  reg  [1:0] next_buf;
   reg [3:0]  next_ready;
   reg [1:0]  issue_port;
   reg [3:0]  wait_room;

@@ -2,10 +2,12 @@
 // request FIFO and leave on l2_req_ under L2's request credits. Beats from
 // l2_fill_ enter the fill FIFO, whose freed places return as l2_fill_credit
 // pulses, and leave one a cycle on a registered broadcast to the bank that
-// l2_fill_info names. The FIFOs, the credits and the outstanding-sector
-// count belong to the fabric reset; after a core reset the link drops every
-// beat and forwards no miss until the count is back at zero. While the link
-// is down every miss place is emptied and its bank's credit returned.
+// l2_fill_info names. Beat 0 of a sector leaves only in a cycle in which its
+// bank's fill_ready is high, and the later beats of the sector follow it as
+// they arrive. The FIFOs, the credits and the outstanding-sector count
+// belong to the fabric reset; after a core reset the link drops every beat
+// and forwards no miss until the count is back at zero. While the link is
+// down every miss place is emptied and its bank's credit returned.
 module tbc_fill_link (
   input  wire          core_clk,
   input  wire          core_reset_n,
@@ -25,6 +27,7 @@ module tbc_fill_link (
   output reg  [29:0]   fill_addr,
   output reg  [127:0]  fill_data,
   output reg           fill_link_up,
+  input  wire [7:0]    fill_ready,
   output wire          idle,
   // L2
   output reg           l2_req_valid,
@@ -171,8 +174,16 @@ module tbc_fill_link (
   reg  [3:0]   uncredited;
   wire         owing = uncredited != fill_level;
 
+  // Beat 0 leaves only for a bank that is ready for it, except in the drain,
+  // which drops every beat. Holding it stalls the beats behind it, which is
+  // bounded because a bank's fill ops have first priority at its issue.
+  wire [1:0] beat_number = beat[169:168];
+  wire       beat_kind = beat[167];
+  wire [2:0] beat_bank = beat[166:164];
+  wire       beat_allowed = draining | (beat_number != 2'd0) | fill_ready[beat_bank];
+
   // no beat leaves while the link is in reset
-  assign beat_ready = !fill_empty & link_rst_n;
+  assign beat_ready = !fill_empty & link_rst_n & beat_allowed;
 
   tbc_async_fifo #(.WIDTH(170), .ADDR_BITS(3)) u_fill_fifo (
     .scan_en     (scan_en),
@@ -201,10 +212,6 @@ module tbc_fill_link (
   end
 
   // fill broadcast
-  wire [1:0] beat_number = beat[169:168];
-  wire       beat_kind = beat[167];
-  wire [2:0] beat_bank = beat[166:164];
-
   always @(posedge core_clk) begin
     if (!core_rst_n)
       fill_valid <= 8'd0;

@@ -115,6 +115,7 @@ module tbc_top (
   wire [29:0]   fill_addr;
   wire [127:0]  fill_data;
   wire          fill_link_up;
+  wire [7:0]    fill_ready;
   wire [6:0]    cfg_vwindow;
   wire          cfg_inval;
   wire [7:0]    cfg_inval_busy;
@@ -326,6 +327,7 @@ module tbc_top (
     .fill_addr      (fill_addr),
     .fill_data      (fill_data),
     .fill_link_up   (fill_link_up),
+    .fill_ready     (fill_ready),
     .idle           (link_idle),
     .l2_req_valid   (l2_req_valid),
     .l2_req_data    (l2_req_data),
@@ -400,6 +402,7 @@ module tbc_top (
     .fill_addr      (fill_addr),
     .fill_data      (fill_data),
     .fill_link_up   (fill_link_up),
+    .fill_ready     (fill_ready[0]),
     .cfg_vwindow    (cfg_vwindow),
     .cfg_inval      (cfg_inval),
     .cfg_inval_busy (cfg_inval_busy[0]),
@@ -441,6 +444,7 @@ module tbc_top (
     .fill_addr      (fill_addr),
     .fill_data      (fill_data),
     .fill_link_up   (fill_link_up),
+    .fill_ready     (fill_ready[1]),
     .cfg_vwindow    (cfg_vwindow),
     .cfg_inval      (cfg_inval),
     .cfg_inval_busy (cfg_inval_busy[1]),
@@ -482,6 +486,7 @@ module tbc_top (
     .fill_addr      (fill_addr),
     .fill_data      (fill_data),
     .fill_link_up   (fill_link_up),
+    .fill_ready     (fill_ready[2]),
     .cfg_vwindow    (cfg_vwindow),
     .cfg_inval      (cfg_inval),
     .cfg_inval_busy (cfg_inval_busy[2]),
@@ -523,6 +528,7 @@ module tbc_top (
     .fill_addr      (fill_addr),
     .fill_data      (fill_data),
     .fill_link_up   (fill_link_up),
+    .fill_ready     (fill_ready[3]),
     .cfg_vwindow    (cfg_vwindow),
     .cfg_inval      (cfg_inval),
     .cfg_inval_busy (cfg_inval_busy[3]),
@@ -564,6 +570,7 @@ module tbc_top (
     .fill_addr      (fill_addr),
     .fill_data      (fill_data),
     .fill_link_up   (fill_link_up),
+    .fill_ready     (fill_ready[4]),
     .cfg_vwindow    (cfg_vwindow),
     .cfg_inval      (cfg_inval),
     .cfg_inval_busy (cfg_inval_busy[4]),
@@ -605,6 +612,7 @@ module tbc_top (
     .fill_addr      (fill_addr),
     .fill_data      (fill_data),
     .fill_link_up   (fill_link_up),
+    .fill_ready     (fill_ready[5]),
     .cfg_vwindow    (cfg_vwindow),
     .cfg_inval      (cfg_inval),
     .cfg_inval_busy (cfg_inval_busy[5]),
@@ -646,6 +654,7 @@ module tbc_top (
     .fill_addr      (fill_addr),
     .fill_data      (fill_data),
     .fill_link_up   (fill_link_up),
+    .fill_ready     (fill_ready[6]),
     .cfg_vwindow    (cfg_vwindow),
     .cfg_inval      (cfg_inval),
     .cfg_inval_busy (cfg_inval_busy[6]),
@@ -687,6 +696,7 @@ module tbc_top (
     .fill_addr      (fill_addr),
     .fill_data      (fill_data),
     .fill_link_up   (fill_link_up),
+    .fill_ready     (fill_ready[7]),
     .cfg_vwindow    (cfg_vwindow),
     .cfg_inval      (cfg_inval),
     .cfg_inval_busy (cfg_inval_busy[7]),
