@@ -3,7 +3,7 @@
 // response pool and the March C- engine. Every input is registered before
 // use and every output comes from a register.
 module tbc_bank #(
-  parameter MERGE_ENTRIES = 14
+  parameter MERGE_ENTRIES = 12
 ) (
   input  wire         core_clk,
   input  wire         core_rst_n,
