@@ -68,10 +68,12 @@ set_output_delay {*}$tck_edge -clock_fall -max 10000 [get_ports tdo]
 set_output_delay {*}$tck_edge -clock_fall -min 0 [get_ports tdo]
 
 # scan ports
-set_input_delay {*}$core_edge -max 500 [get_ports scan_in]
-set_input_delay {*}$core_edge -min 0 [get_ports scan_in]
-set_output_delay {*}$core_edge -max 500 [get_ports scan_out]
-set_output_delay {*}$core_edge -min 0 [get_ports scan_out]
+# Scan data moves only in shift, so the flow times these ports against
+# scan_clk alone, with the shift mode's budget of half its period.
+set_input_delay {*}$scan_edge -max 5000 [get_ports scan_in]
+set_input_delay {*}$scan_edge -min 0 [get_ports scan_in]
+set_output_delay {*}$scan_edge -max 5000 [get_ports scan_out]
+set_output_delay {*}$scan_edge -min 0 [get_ports scan_out]
 
 # test controls
 set_input_delay {*}$scan_edge -max 5000 [get_ports {test_mode scan_en}]

@@ -62,6 +62,11 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the bank has no reset synchronizer or test multiplexer of its own; the port keeps the bank's pins equal to the top's wiring"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches that end each scan segment, because the segment passes into the top partition"
+
 # power
 [power]
 workload = "test=workload"

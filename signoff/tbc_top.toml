@@ -1,6 +1,6 @@
 # Minden-TBC top level: sign-off of the implementation
-# The bump map is written by the floorplan from the die size, with the
-# power grid's M9 straps.
+# The bump map is generated from the die size (make bumps-top), and the
+# floorplan checks it against the power grid's M9 straps.
 include = ["signoff/tbc_top.limits.toml", "flow/tbc_top/bumps.toml"]
 design = "designs/tbc_top.json"
 
@@ -35,7 +35,7 @@ sdc = ["constraints/tbc_top/bist.sdc"]
 name = "tbc_bank"
 lef = "$bank_views/tbc_bank.lef"
 gds = "$bank_views/6_final.gds"
-lib = { slow = "$bank_views/tbc_bank_slow.lib", typical = "$bank_views/tbc_bank_typical.lib", fast = "$bank_views/tbc_bank_fast.lib" }
+lib = { slow = "$bank_views/tbc_bank_slow.lib", typical = "$bank_views/tbc_bank_typ.lib", fast = "$bank_views/tbc_bank_fast.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -98,7 +98,30 @@ reason = "fail bits are taken once at the end of a run and then held; the TAP ca
 [[crossing]]
 scheme = "static"
 from = ["u_bank*.rsp_data[15]", "u_bank*.miss_data[35]"]
-reason = "constant bank outputs with no timing arc: status bit 2 (a bank never answers ERROR) and the top bit of the merge entry number (16 entries)"
+reason = "constant bank outputs with no timing arc: status bit 2 (a bank never answers ERROR) and the top bit of the merge entry number (12 entries)"
+
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches that the scan stitch puts where a chain passes from core_clk to fabric_clk flops"
+
+[[allow]]
+what = "constant_output"
+names = ["tp0_rsp_data[0]", "tp0_rsp_data[1]", "tp0_rsp_data[2]", "tp0_rsp_data[3]",
+         "tp0_rsp_data[4]", "tp0_rsp_data[5]", "tp0_rsp_data[6]", "tp0_rsp_data[7]",
+         "tp0_rsp_data[8]", "tp0_rsp_data[9]", "tp0_rsp_data[10]", "tp0_rsp_data[11]",
+         "tp0_rsp_data[12]", "tp1_rsp_data[0]", "tp1_rsp_data[1]", "tp1_rsp_data[2]",
+         "tp1_rsp_data[3]", "tp1_rsp_data[4]", "tp1_rsp_data[5]", "tp1_rsp_data[6]",
+         "tp1_rsp_data[7]", "tp1_rsp_data[8]", "tp1_rsp_data[9]", "tp1_rsp_data[10]",
+         "tp1_rsp_data[11]", "tp1_rsp_data[12]", "tp2_rsp_data[0]", "tp2_rsp_data[1]",
+         "tp2_rsp_data[2]", "tp2_rsp_data[3]", "tp2_rsp_data[4]", "tp2_rsp_data[5]",
+         "tp2_rsp_data[6]", "tp2_rsp_data[7]", "tp2_rsp_data[8]", "tp2_rsp_data[9]",
+         "tp2_rsp_data[10]", "tp2_rsp_data[11]", "tp2_rsp_data[12]", "tp3_rsp_data[0]",
+         "tp3_rsp_data[1]", "tp3_rsp_data[2]", "tp3_rsp_data[3]", "tp3_rsp_data[4]",
+         "tp3_rsp_data[5]", "tp3_rsp_data[6]", "tp3_rsp_data[7]", "tp3_rsp_data[8]",
+         "tp3_rsp_data[9]", "tp3_rsp_data[10]", "tp3_rsp_data[11]", "tp3_rsp_data[12]"]
+reason = "bits 12 to 0 of a response are zero by the response format"
 
 # power
 [power]

@@ -57,8 +57,24 @@ set_output_delay {*}$tck_edge -clock_fall -min 0 [get_ports tdo]
 # scan ports
 set_input_delay {*}$core_edge -max 500 [get_ports {scan_in scan_en test_mode}]
 set_input_delay {*}$core_edge -min 0 [get_ports {scan_in scan_en test_mode}]
-set_output_delay {*}$core_edge -max 500 [get_ports scan_out]
-set_output_delay {*}$core_edge -min 0 [get_ports scan_out]
+
+# Chains 2 to 5 and 10 to 13 end on the fill link's fabric_clk flops, the
+# others on core_clk flops, as the layout flow stitches them.
+foreach chain {0 1 6 7 8 9 14 15} {
+  set_output_delay {*}$core_edge -max 500 [get_ports "scan_out[$chain]"]
+  set_output_delay {*}$core_edge -min 0 [get_ports "scan_out[$chain]"]
+}
+foreach chain {2 3 4 5 10 11 12 13} {
+  set_output_delay {*}$fabric_edge -max 625 [get_ports "scan_out[$chain]"]
+  set_output_delay {*}$fabric_edge -min 0 [get_ports "scan_out[$chain]"]
+}
+
+# scan_in[k] reaches only the first scan flop of a bank segment, which
+# takes its functional input while scan_en is 0, so nothing captures the
+# port's data in this mode. The bank's timing view keeps the setup arc of
+# its scan_in pin in every mode, so the setup check is cut there. Hold
+# stays checked.
+set_false_path -setup -from [get_ports scan_in] -to [get_pins u_bank*/scan_in*]
 
 # resets
 # core_rst_n and fabric_rst_n assert asynchronously into the reset
