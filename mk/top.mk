@@ -1,4 +1,5 @@
-# Layout flow of the top level (tbc_top), through placement
+# Layout flow of the top level (tbc_top), from the netlist to the routed
+# database and its GDS
 
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(TOP_ROOT)/tools/tools.mk
@@ -20,17 +21,19 @@ BANK_LEF      ?= $(BANK_VIEWS)/tbc_bank.lef
 BANK_GDS      ?= $(BANK_VIEWS)/6_final.gds
 BANK_LIB_SLOW ?= $(BANK_VIEWS)/tbc_bank_slow.lib
 BANK_LIB_FAST ?= $(BANK_VIEWS)/tbc_bank_fast.lib
+BANK_SCAN_DEF ?= $(BANK_VIEWS)/3_1_scan.def
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_BUILD) OPENROAD_EXE=$(PNR_EXE) \
   TOP_NETLIST=$(TOP_NETLIST) BANK_LEF=$(BANK_LEF) BANK_GDS=$(BANK_GDS) \
-  BANK_LIB_SLOW=$(BANK_LIB_SLOW) BANK_LIB_FAST=$(BANK_LIB_FAST)
+  BANK_LIB_SLOW=$(BANK_LIB_SLOW) BANK_LIB_FAST=$(BANK_LIB_FAST) BANK_SCAN_DEF=$(BANK_SCAN_DEF)
 
 TOP_SPACE := $(subst ,, )
 
 # steps of the layout flow, the flow scripts of each and the step before it
 TOP_STEPS = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
-  3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+  3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp \
+  4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill 6_final
 
 TOP_SCRIPT.1_synth               = synth_odb
 TOP_SCRIPT.2_1_floorplan         = floorplan
@@ -42,6 +45,12 @@ TOP_SCRIPT.3_2_place_iop         = io_placement
 TOP_SCRIPT.3_3_place_gp          = global_place
 TOP_SCRIPT.3_4_place_resized     = resize
 TOP_SCRIPT.3_5_place_dp          = detail_place
+TOP_SCRIPT.4_1_cts               = cts
+TOP_SCRIPT.5_1_grt               = global_route
+TOP_SCRIPT.5_2_route             = detail_route
+TOP_SCRIPT.5_3_fillcell          = fillcell
+TOP_SCRIPT.6_1_fill              = density_fill
+TOP_SCRIPT.6_final               = final_report
 
 TOP_BEFORE.1_synth               = $(TOP_NETLIST)
 TOP_BEFORE.2_1_floorplan         = $(TOP_RESULTS)/1_synth.odb
@@ -53,9 +62,20 @@ TOP_BEFORE.3_2_place_iop         = $(TOP_RESULTS)/3_1_place_gp_skip_io.odb
 TOP_BEFORE.3_3_place_gp          = $(TOP_RESULTS)/3_2_place_iop.odb
 TOP_BEFORE.3_4_place_resized     = $(TOP_RESULTS)/3_3_place_gp.odb
 TOP_BEFORE.3_5_place_dp          = $(TOP_RESULTS)/3_4_place_resized.odb
+TOP_BEFORE.4_1_cts               = $(TOP_RESULTS)/3_5_place_dp.odb
+TOP_BEFORE.5_1_grt               = $(TOP_RESULTS)/4_1_cts.odb
+TOP_BEFORE.5_2_route             = $(TOP_RESULTS)/5_1_grt.odb
+TOP_BEFORE.5_3_fillcell          = $(TOP_RESULTS)/5_2_route.odb
+TOP_BEFORE.6_1_fill              = $(TOP_RESULTS)/5_3_fillcell.odb
+TOP_BEFORE.6_final               = $(TOP_RESULTS)/6_1_fill.odb
 
 # files that the hooks source, beside those that the settings name
+TOP_SOURCED.3_1_place_gp_skip_io = $(TOP_ROOT)/flow/common/scan_def.tcl
 TOP_SOURCED.3_3_place_gp = $(TOP_FLOW)/strip_side.tcl $(TOP_ROOT)/flow/common/scan_enable_tree.tcl
+TOP_REPORTING            = $(TOP_FLOW)/stage_report.tcl $(TOP_ROOT)/flow/common/report_stage.tcl
+TOP_SOURCED.4_1_cts      = $(TOP_REPORTING) $(TOP_FLOW)/hold_cells.tcl
+TOP_SOURCED.5_1_grt      = $(TOP_REPORTING) $(TOP_FLOW)/hold_cells.tcl
+TOP_SOURCED.6_final      = $(TOP_REPORTING)
 
 # Constraints travel beside the databases.
 TOP_SDC_OF.2_1_floorplan         = 1_synth.sdc
@@ -67,6 +87,12 @@ TOP_SDC_OF.3_2_place_iop         = 2_floorplan.sdc
 TOP_SDC_OF.3_3_place_gp          = 2_floorplan.sdc
 TOP_SDC_OF.3_4_place_resized     = 2_floorplan.sdc
 TOP_SDC_OF.3_5_place_dp          = 2_floorplan.sdc
+TOP_SDC_OF.4_1_cts               = 3_place.sdc
+TOP_SDC_OF.5_1_grt               = 4_cts.sdc
+TOP_SDC_OF.5_2_route             = 5_1_grt.sdc
+TOP_SDC_OF.5_3_fillcell          = 5_1_grt.sdc
+TOP_SDC_OF.6_1_fill              = 5_route.sdc
+TOP_SDC_OF.6_final               = 6_1_fill.sdc
 
 # settings that every step reads, and those of each step, as in config.mk
 TOP_SETTINGS = PLATFORM PLATFORM_DIR NUM_CORES ASAP7_USE_VT CORNERS SLOW_LIB_FILES FAST_LIB_FILES \
@@ -76,13 +102,15 @@ TOP_SETTINGS = PLATFORM PLATFORM_DIR NUM_CORES ASAP7_USE_VT CORNERS SLOW_LIB_FIL
 TOP_SETTINGS.1_synth               = SYNTH_NETLIST_FILES SDC_FILE
 TOP_SETTINGS.2_1_floorplan         = DIE_AREA CORE_AREA PLACE_SITE MAKE_TRACKS FASTROUTE_TCL \
   REMOVE_ABC_BUFFERS TIE_SEPARATION TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT \
-  FOOTPRINT_TCL TOP_SOUTH_PIN_LAYER TOP_WEST_PIN_LAYER SCAN_FLOP_MAP SCAN_ENABLE_PORT \
+  FOOTPRINT_TCL TOP_SOUTH_PIN_LAYER TOP_WEST_PIN_LAYER SCAN_FLOP_MAP SCAN_ENABLE_PORT SCAN_EXCLUDE \
   PRE_FLOORPLAN_TCL POST_FLOORPLAN_TCL IO_CONSTRAINTS
 TOP_SETTINGS.2_2_floorplan_macro   = MACRO_PLACEMENT_TCL MACRO_PLACE_HALO PRE_MACRO_PLACE_TCL POST_MACRO_PLACE_TCL
 TOP_SETTINGS.2_3_floorplan_tapcell = TAPCELL_TCL TAP_CELL_NAME MACRO_ROWS_HALO_Y TOP_STRIP_CELLS \
   PRE_TAPCELL_TCL POST_TAPCELL_TCL
 TOP_SETTINGS.2_4_floorplan_pdn     = PDN_TCL PRE_PDN_TCL POST_PDN_TCL TOP_BUMPS
 TOP_SETTINGS.3_1_place_gp_skip_io  = PLACE_DENSITY CELL_PAD_IN_SITES_GLOBAL_PLACEMENT GLOBAL_PLACEMENT_ARGS \
+  SCAN_CHAINS SCAN_IN_PORT SCAN_OUT_PORT SCAN_CLOCK_PORT SCAN_DOMAINS SCAN_LATE_CHAINS SCAN_LOCKUP_CELL \
+  SCAN_ORDERED SCAN_EXCLUDE SCAN_BLOCK_DEF SCAN_DEF_FILE SCAN_STRIP_WIDTH \
   PRE_GLOBAL_PLACE_SKIP_IO_TCL POST_GLOBAL_PLACE_SKIP_IO_TCL
 TOP_SETTINGS.3_2_place_iop         = PRE_IO_PLACEMENT_TCL POST_IO_PLACEMENT_TCL PLACE_PINS_ARGS
 TOP_SETTINGS.3_3_place_gp          = PLACE_DENSITY CELL_PAD_IN_SITES_GLOBAL_PLACEMENT GLOBAL_PLACEMENT_ARGS \
@@ -93,6 +121,16 @@ TOP_SETTINGS.3_4_place_resized     = TNS_END_PERCENT EARLY_SIZING_CAP_RATIO SLEW
   PRE_RESIZE_TCL POST_RESIZE_TCL
 TOP_SETTINGS.3_5_place_dp          = CELL_PAD_IN_SITES_DETAIL_PLACEMENT DETAIL_PLACEMENT_ARGS ENABLE_DPO \
   DPO_MAX_DISPLACEMENT PLACE_REPORT PRE_DETAIL_PLACE_TCL POST_DETAIL_PLACE_TCL
+TOP_SETTINGS.4_1_cts               = CTS_ARGS CTS_WIRE_LAYER PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING \
+  TOP_SDC_FILE HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT \
+  STAGE_REPORT_HOLD_BUFFERS BANK_LIB_SLOW BANK_LIB_FAST FABRIC_CLOCK_DELAY_CELL FABRIC_CLOCK_STEP
+TOP_SETTINGS.5_1_grt               = GLOBAL_ROUTE_ARGS FASTROUTE_TCL PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL \
+  HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN SKIP_INCREMENTAL_REPAIR STAGE_REPORT_HOLD_BUFFERS
+TOP_SETTINGS.5_2_route             = DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION PRE_DETAIL_ROUTE_TCL \
+  POST_DETAIL_ROUTE_TCL
+TOP_SETTINGS.5_3_fillcell          = FILL_CELLS
+TOP_SETTINGS.6_1_fill              = USE_FILL FILL_CONFIG
+TOP_SETTINGS.6_final               = PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL STAGE_REPORT_HOLD_BUFFERS
 
 TOP_ALL_SETTINGS = $(sort $(TOP_SETTINGS) $(foreach step,$(TOP_STEPS),$(TOP_SETTINGS.$(step))))
 
@@ -101,7 +139,7 @@ TOP_SYNTH_SETTINGS = DESIGN_NAME VERILOG_FILES SDC_FILE LIB_FILES DONT_USE_CELLS
   TECH_LEF SC_LEF ADDITIONAL_LEFS PLATFORM_DIR NUM_CORES \
   TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS
 
-.PHONY: synth-top floorplan-top place-top bumps-top top-force
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top finish-top gds-top bumps-top top-force
 
 synth-top: $(TOP_NETLIST)
 
@@ -109,6 +147,21 @@ floorplan-top: $(TOP_RESULTS)/2_4_floorplan_pdn.odb
 
 place-top: $(TOP_RESULTS)/3_5_place_dp.odb $(TOP_BUILD)/tbc_top_place.png
 	sed -n '1,/^setup TNS/p' $(TOP_REPORTS)/3_top_place.rpt
+
+cts-top: $(TOP_RESULTS)/4_1_cts.odb
+	sed -n '1,/^insertion.*fast/p' $(TOP_REPORTS)/4_top_cts.rpt
+
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+	grep -E 'GRT-0096|GRT-0101|overflow' $(TOP_BUILD)/logs/asap7/tbc_top/base/5_1_grt.log | tail -n 4
+	sed -n '1,/^insertion.*fast/p' $(TOP_REPORTS)/5_top_grt.rpt
+
+route-top: $(TOP_RESULTS)/5_3_fillcell.odb
+	echo "router violations: $$(grep -c '^violation type' $(TOP_REPORTS)/5_route_drc.rpt || true)"
+
+finish-top: $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/tbc_top_route.png
+	sed -n '1,/^insertion.*fast/p' $(TOP_REPORTS)/6_top_final.rpt
+
+gds-top: $(TOP_RESULTS)/6_final.gds
 
 top-force:
 
@@ -187,6 +240,20 @@ $(eval $(call top_step,3_2_place_iop))
 $(eval $(call top_step,3_3_place_gp))
 $(eval $(call top_step,3_4_place_resized))
 $(eval $(call top_step,3_5_place_dp,do-3_place do-3_place.sdc))
+$(eval $(call top_step,4_1_cts,do-4_cts))
+$(eval $(call top_step,5_1_grt))
+$(eval $(call top_step,5_2_route))
+$(eval $(call top_step,5_3_fillcell,do-5_route do-5_route.sdc))
+$(eval $(call top_step,6_1_fill,do-6_1_fill.sdc))
+
+# The final report writes the final database, DEF, netlist and parasitics.
+$(TOP_RESULTS)/6_final.odb: $(TOP_KEYS)/6_final.key
+	$(TOP_ORFS) do-6_final.sdc do-6_report
+
+# The banks' GDS is merged in, so the GDS waits for the bank's own.
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(BANK_GDS)
+	test -s "$(BANK_GDS)" || { echo "no bank GDS: set BANK_GDS"; exit 1; }
+	$(TOP_ORFS) do-gds
 
 # DEF and picture of the placed top
 $(TOP_RESULTS)/3_place.def: $(TOP_RESULTS)/3_5_place_dp.odb
@@ -194,11 +261,19 @@ $(TOP_RESULTS)/3_place.def: $(TOP_RESULTS)/3_5_place_dp.odb
 	mv $(TOP_RESULTS)/3_place.odb.def $@
 
 $(TOP_BUILD)/tbc_top_place.png: $(TOP_RESULTS)/3_place.def
-	cd $(TOP_BUILD) && QT_QPA_PLATFORM=offscreen \
-	  LEF_FILES="$$(for name in TECH_LEF SC_LEF ADDITIONAL_LEFS; do sed -n "s/^$$name: //p" $(TOP_KEYS)/settings.txt; done)" \
-	  DEF_FILE=$< IMAGE_FILE=$@ $(VIEW_EXE) -exit -no_splash $(TOP_ROOT)/flow/common/layout_image.tcl \
-	  > $(TOP_BUILD)/layout_image.log 2>&1
-	test -s $@
+	$(call top_picture,$<,$@)
+
+$(TOP_BUILD)/tbc_top_route.png: $(TOP_RESULTS)/6_final.odb
+	$(call top_picture,$(TOP_RESULTS)/6_final.def,$@)
+
+# Picture of a DEF: $(1) DEF, $(2) picture
+define top_picture
+cd $(TOP_BUILD) && QT_QPA_PLATFORM=offscreen \
+  LEF_FILES="$$(for name in TECH_LEF SC_LEF ADDITIONAL_LEFS; do sed -n "s/^$$name: //p" $(TOP_KEYS)/settings.txt; done)" \
+  DEF_FILE=$(1) IMAGE_FILE=$(2) $(VIEW_EXE) -exit -no_splash $(TOP_ROOT)/flow/common/layout_image.tcl \
+  > $(TOP_BUILD)/layout_image.log 2>&1
+test -s $(2)
+endef
 
 # The bump map is generated, and committed with its generator.
 bumps-top:

@@ -3,14 +3,14 @@
 TOP_FLOW_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 TOP_ROOT_DIR    := $(abspath $(TOP_FLOW_DIR)/../..)
 FLOW_COMMON_DIR := $(TOP_ROOT_DIR)/flow/common
-export FLOW_COMMON_DIR
+export FLOW_COMMON_DIR TOP_FLOW_DIR
 
 export DESIGN_NAME     = tbc_top
 export DESIGN_NICKNAME = tbc_top
 export PLATFORM        = asap7
 
 # Fixed thread count, so that runs repeat
-export NUM_CORES = 4
+export NUM_CORES = 8
 
 # netlist and bank views, given by mk/top.mk
 export TOP_NETLIST
@@ -18,6 +18,7 @@ export BANK_LEF
 export BANK_GDS
 export BANK_LIB_SLOW
 export BANK_LIB_FAST
+export BANK_SCAN_DEF
 
 # Libraries and corners. RVT comes first, so taps, ties and fill are RVT.
 export ASAP7_USE_VT    = RVT LVT SLVT
@@ -58,8 +59,11 @@ export TOP_SOUTH_PIN_LAYER = M5
 export TOP_WEST_PIN_LAYER  = M4
 
 # scan flop swap
+# The TAP, whose flops tck clocks and trst_n clears, and the reset
+# synchronizers stay unscanned.
 export SCAN_FLOP_MAP      = DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
 export SCAN_ENABLE_PORT   = scan_en
+export SCAN_EXCLUDE       = ^(u_tap|u_core_reset_sync|u_link_reset_sync|u_fabric_reset_sync)\.
 export POST_FLOORPLAN_TCL = $(FLOW_COMMON_DIR)/scan_swap.tcl
 
 # macro placement
@@ -76,9 +80,28 @@ export PDN_TCL      = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_feeds.tcl
 export TOP_BUMPS    = $(TOP_FLOW_DIR)/bumps.toml
 
+# Scan chains, stitched after a first global placement. Chain k enters
+# segment k mod 2 of bank k/2 at scan_in[k], and the top's share goes
+# between the bank's scan output and scan_out[k]. The fabric_clk flops
+# follow a lockup latch on the chains of the four middle banks, which lie
+# nearest the fill link.
+export SCAN_CHAINS       = 16
+export SCAN_IN_PORT      = scan_in
+export SCAN_OUT_PORT     = scan_out
+export SCAN_CLOCK_PORT   = core_clk
+export SCAN_DOMAINS      = core_clk fabric_clk
+export SCAN_LATE_CHAINS  = 2 3 4 5 10 11 12 13
+export SCAN_LOCKUP_CELL  = DLLx1_ASAP7_75t_R
+export SCAN_ORDERED      = ^(.+)\.stage([12])
+export SCAN_BLOCK_DEF    = $(BANK_SCAN_DEF)
+export SCAN_DEF_FILE     = $(RESULTS_DIR)/3_1_scan.def
+export SCAN_STRIP_WIDTH  = 10
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON_DIR)/scan_stitch.tcl
+
 # Global placement. The ports are buffered after it, with the scan-enable
-# tree.
-export PLACE_DENSITY          = 0.60
+# tree. At a density of 0.60 the middle of the spine, where the crossbars
+# meet the south pins, overflowed the horizontal layers in global routing.
+export PLACE_DENSITY          = 0.45
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS      = 1
@@ -96,3 +119,42 @@ export TNS_END_PERCENT = 100
 export PRE_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/strip_side.tcl
 export PLACE_REPORT          = 3_top_place.rpt
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON_DIR)/report_place.tcl
+
+# Clock tree
+# SLVT buffers, as in the bank. Skew is bounded because the tree builder
+# otherwise spends it on timing. The banks are sinks whose pin-to-register
+# latency the tree takes from their timing view, so the top's registers are
+# balanced against the banks' registers, not against their pins.
+export CTS_BUFFERS    = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+                        BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_MAX_SKEW   = 30
+export CTS_ARGS       = -sink_clustering_enable -repair_clock_nets -max_skew $(CTS_MAX_SKEW) \
+                        -buf_list {$(CTS_BUFFERS)} -root_buf BUFx24_ASAP7_75t_SL
+export CTS_WIRE_LAYER = M5
+export PRE_CTS_TCL    = $(TOP_FLOW_DIR)/cts_pre.tcl
+
+# Repair once the tree stands, after the constraints are read again so that
+# the port delays count from the tree's mean arrival
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC_FILE          := $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 10
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts.tcl
+
+# fabric_clk is delayed at its root to the core tree's mean insertion, in
+# steps of one buffer, until it is within one step.
+export FABRIC_CLOCK_DELAY_CELL = BUFx4f_ASAP7_75t_R
+export FABRIC_CLOCK_STEP       = 15
+
+# Stage reports
+export STAGE_REPORT_HOLD_BUFFERS = hold*
+
+# Global routing
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+
+# Detailed routing
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# Finishing, and the GDS with the banks' own merged in
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl

@@ -1,0 +1,16 @@
+# Before the clock tree
+
+# The platform's single clock wire figure is nearly three times the
+# resistance of M5, where the tree's trunks run, and would buy a deeper tree.
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+# The south strip's fence has done its work once the cells are placed. From
+# here on the detailed placer moves cells only locally, and clock and repair
+# buffers for the port stage must be able to land beside it, where the
+# fence would send them to the spine.
+set region [[ord::get_db_block] findRegion south_strip]
+if { $region ne "NULL" } {
+  set members [llength [$region getRegionInsts]]
+  odb::dbRegion_destroy $region
+  utl::info FLW 970 "Removed the south strip's fence from $members cells."
+}
