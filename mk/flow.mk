@@ -1,4 +1,5 @@
-# Layout flow of the bank partition (tbc_bank), through placement
+# Layout flow of the bank partition (tbc_bank), from synthesis to the routed
+# database, its GDS and the abstract views for the top
 #
 # Each stage keeps a key: a hash of the files it reads, of the tool's version
 # and of the key of the stage before it. A stage whose key is unchanged is
@@ -48,6 +49,14 @@ BANK_PLACE_INPUTS = $(BANK_FLOW)/place.mk $(FLOW_COMMON)/scan_stitch.tcl \
   $(FLOW_COMMON)/layout_image.tcl \
   $(addprefix $(FLOW_HOME)/scripts/,global_place_skip_io.tcl io_placement.tcl global_place.tcl \
     resize.tcl detail_place.tcl)
+BANK_CTS_INPUTS = $(BANK_FLOW)/cts.mk $(BANK_FLOW)/cts_pre.tcl $(BANK_FLOW)/cts.tcl $(TBC_ROOT)/tools/layout.mk \
+  $(FLOW_COMMON)/report_stage.tcl $(FLOW_HOME)/scripts/cts.tcl
+BANK_GRT_INPUTS = $(BANK_FLOW)/global_route.mk $(BANK_FLOW)/global_route.tcl \
+  $(FLOW_COMMON)/report_stage.tcl $(FLOW_HOME)/scripts/global_route.tcl $(FLOW_HOME)/platforms/asap7/fastroute.tcl
+BANK_ROUTE_INPUTS = $(BANK_FLOW)/route.mk $(addprefix $(FLOW_HOME)/scripts/,detail_route.tcl fillcell.tcl)
+BANK_FINISH_INPUTS = $(BANK_FLOW)/finish.mk $(BANK_FLOW)/finish.tcl $(FLOW_COMMON)/report_stage.tcl \
+  $(addprefix $(FLOW_HOME)/scripts/,density_fill.tcl final_report.tcl) $(FLOW_HOME)/util/def2stream.py
+BANK_VIEWS_INPUTS = $(FLOW_COMMON)/timing_view.tcl
 
 # $(1) stage, $(2) stage before it, $(3) input files, $(4) tool version,
 # $(5) later stages, whose keys go when this stage runs. A missing input
@@ -66,20 +75,36 @@ else \
 fi
 endef
 
-.PHONY: synth-bank floorplan-bank place-bank check-floorplan-bank
-.PHONY: redo-synth-bank redo-floorplan-bank redo-place-bank bank-synth-settings
+.PHONY: synth-bank floorplan-bank place-bank cts-bank grt-bank route-bank finish-bank views-bank
+.PHONY: redo-synth-bank redo-floorplan-bank redo-place-bank redo-cts-bank redo-grt-bank redo-route-bank
+.PHONY: redo-finish-bank redo-views-bank check-floorplan-bank bank-synth-settings
 
 # Libraries and LEF files count by their content, as named in the settings
 BANK_KIT_FILES = $$(sed -n 's/^\(LIB_FILES\|TECH_LEF\|SC_LEF\|ADDITIONAL_LEFS\): //p' $(BANK_SYNTH_DIR)/settings.txt)
 
 synth-bank: bank-synth-settings
-	@$(call bank_stage,synth,,$(BANK_SYNTH_INPUTS) $(BANK_KIT_FILES),$(SYNTH_VERSION),floorplan place)
+	@$(call bank_stage,synth,,$(BANK_SYNTH_INPUTS) $(BANK_KIT_FILES),$(SYNTH_VERSION),floorplan place cts grt route finish views)
 
 floorplan-bank: synth-bank
-	@$(call bank_stage,floorplan,synth,$(BANK_FLOORPLAN_INPUTS),$(PNR_VERSION),place)
+	@$(call bank_stage,floorplan,synth,$(BANK_FLOORPLAN_INPUTS),$(PNR_VERSION),place cts grt route finish views)
 
 place-bank: floorplan-bank
-	@$(call bank_stage,place,floorplan,$(BANK_PLACE_INPUTS),$(PNR_VERSION))
+	@$(call bank_stage,place,floorplan,$(BANK_PLACE_INPUTS),$(PNR_VERSION),cts grt route finish views)
+
+cts-bank: place-bank
+	@$(call bank_stage,cts,place,$(BANK_CTS_INPUTS),$(PNR_VERSION),grt route finish views)
+
+grt-bank: cts-bank
+	@$(call bank_stage,grt,cts,$(BANK_GRT_INPUTS),$(PNR_VERSION),route finish views)
+
+route-bank: grt-bank
+	@$(call bank_stage,route,grt,$(BANK_ROUTE_INPUTS),$(PNR_VERSION),finish views)
+
+finish-bank: route-bank
+	@$(call bank_stage,finish,route,$(BANK_FINISH_INPUTS),$(PNR_VERSION),views)
+
+views-bank: finish-bank
+	@$(call bank_stage,views,finish,$(BANK_VIEWS_INPUTS),$(PNR_VERSION))
 
 bank-synth-settings:
 	@mkdir -p $(BANK_KEYS) $(BANK_SYNTH_DIR)
@@ -108,11 +133,63 @@ redo-place-bank:
 	$(BANK_ORFS) 3_place.odb.def
 	mv $(BANK_RESULTS)/3_place.odb.def $(BANK_RESULTS)/3_place.def
 	sed -n '1,/^setup TNS/p' $(BANK_REPORTS)/3_bank_place.rpt
-	cd $(BANK_BUILD) && QT_QPA_PLATFORM=offscreen \
-	  LEF_FILES="$$(sed -n 's/^\(TECH_LEF\|SC_LEF\|ADDITIONAL_LEFS\): //p' $(BANK_SYNTH_DIR)/settings.txt)" \
-	  DEF_FILE=$(BANK_RESULTS)/3_place.def IMAGE_FILE=$(BANK_BUILD)/tbc_bank_place.png \
-	  $(VIEW_EXE) -exit -no_splash $(FLOW_COMMON)/layout_image.tcl > $(BANK_BUILD)/layout_image.log 2>&1
-	test -s $(BANK_BUILD)/tbc_bank_place.png
+	$(call bank_picture,3_place,place)
+
+# Clock tree, with the SRAMs hung on the register tree, then setup and hold
+# repair against the constraints read afresh
+redo-cts-bank:
+	$(BANK_ORFS) do-cts
+	$(BANK_ORFS) 4_cts.odb.def
+	mv $(BANK_RESULTS)/4_cts.odb.def $(BANK_RESULTS)/4_cts.def
+	sed -n '1,/^insertion.*fast/p' $(BANK_REPORTS)/4_bank_cts.rpt
+
+# Global routing with repair on its parasitics. An edge short of tracks
+# stops it. The router writes a congestion report only for edges over its
+# derated capacity.
+redo-grt-bank:
+	rm -f $(BANK_REPORTS)/congestion_post_recover_power.rpt
+	$(BANK_ORFS) do-grt
+	if [ -f $(BANK_REPORTS)/congestion_post_recover_power.rpt ]; then \
+	  echo "edges over derated capacity: $$(grep -c '^violation type' $(BANK_REPORTS)/congestion_post_recover_power.rpt)"; \
+	else \
+	  echo "edges over derated capacity: none reported"; \
+	fi
+	sed -n '1,/^insertion.*fast/p' $(BANK_REPORTS)/5_bank_grt.rpt
+
+# Detailed routing and fill cells. A route that leaves violations stops
+# here.
+redo-route-bank:
+	$(BANK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	test -f $(BANK_REPORTS)/5_route_drc.rpt
+	count=$$(grep -c '^violation type' $(BANK_REPORTS)/5_route_drc.rpt); \
+	  echo "router violations: $$count"; test $$count -eq 0
+
+# Final database, extraction and report, GDS and a picture of the routed bank
+redo-finish-bank:
+	$(BANK_ORFS) do-finish
+	$(BANK_ORFS) do-gds
+	sed -n '1,/^insertion.*fast/p' $(BANK_REPORTS)/6_bank_final.rpt
+	$(call bank_picture,6_final,route)
+
+# Timing views, one corner a session, and the LEF with the slow one
+redo-views-bank:
+	rm -f $(BANK_RESULTS)/tbc_bank_*.lib $(BANK_RESULTS)/tbc_bank.lef
+	for corner in slow typ fast; do \
+	  $(BANK_ORFS) run RUN_SCRIPT=$(FLOW_COMMON)/timing_view.tcl RUN_LOG_NAME_STEM=7_view_$$corner \
+	    CORNERS=$$corner VIEW_SDC_FILE=$(BANK_SDC) TBC_TIMING_VIEW=1 VIEW_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) \
+	    > /dev/null || exit 1; \
+	  test -s $(BANK_RESULTS)/tbc_bank_$$corner.lib || exit 1; \
+	done
+	test -s $(BANK_RESULTS)/tbc_bank.lef
+
+# Picture of a stage's DEF: $(1) DEF stem, $(2) picture name
+define bank_picture
+cd $(BANK_BUILD) && QT_QPA_PLATFORM=offscreen \
+  LEF_FILES="$$(sed -n 's/^\(TECH_LEF\|SC_LEF\|ADDITIONAL_LEFS\): //p' $(BANK_SYNTH_DIR)/settings.txt)" \
+  DEF_FILE=$(BANK_RESULTS)/$(1).def IMAGE_FILE=$(BANK_BUILD)/tbc_bank_$(2).png \
+  $(VIEW_EXE) -exit -no_splash $(FLOW_COMMON)/layout_image.tcl > $(BANK_BUILD)/layout_image.log 2>&1
+test -s $(BANK_BUILD)/tbc_bank_$(2).png
+endef
 
 # The placed bank and the flow's settings against the floorplan and scan
 # targets

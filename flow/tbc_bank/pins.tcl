@@ -7,7 +7,7 @@ set pin_order {
   rsp_grant rsp_pending rsp_valid rsp_port rsp_data
   core_clk core_rst_n
   miss_valid miss_data miss_credit
-  fill_valid fill_beat fill_kind fill_entry fill_gen fill_addr fill_data fill_link_up
+  fill_valid fill_beat fill_kind fill_entry fill_gen fill_addr fill_data fill_link_up fill_ready
   cfg_vwindow cfg_inval cfg_inval_busy cfg_hit cfg_miss
   bist_mode bist_start bist_idle bist_done bist_fail
   test_mode scan_en scan_in scan_out

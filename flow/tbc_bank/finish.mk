@@ -1,0 +1,3 @@
+# Finishing stage
+
+export POST_FINAL_REPORT_TCL = $(BANK_FLOW_DIR)/finish.tcl
