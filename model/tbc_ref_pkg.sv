@@ -34,9 +34,11 @@ package tbc_ref_pkg;
   localparam int        MBIST_STATUS_BITS = 66;
 
   // Bank as built
-  localparam int MERGE_ENTRIES  = 16;
-  localparam int RESPONSE_POOL  = 16;
-  localparam int PORT_POOL_CAP  = 12;
+  localparam int MERGE_ENTRIES   = 12;
+  localparam int WAITER_PLACES   = 2 * MERGE_ENTRIES;
+  localparam int PORT_WAITER_CAP = 3 * WAITER_PLACES / 4;
+  localparam int RESPONSE_POOL   = 16;
+  localparam int PORT_POOL_CAP   = 12;
   localparam int HIT_LATENCY    = 9;
   localparam int INDEX_BEATS    = 2;
   localparam int VERTEX_BEATS   = 4;

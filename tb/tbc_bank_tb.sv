@@ -8,6 +8,7 @@ module tbc_bank_tb;
   localparam int RESIDENT_MARGIN = 12;
   localparam longint CYCLE_LIMIT = 100000;
   localparam int STALL_LIMIT = 8000;
+  localparam int BIST_CYCLES = 640;
 
   // Plusargs and clock
   real       period_ns;
@@ -40,6 +41,7 @@ module tbc_bank_tb;
   logic         miss_valid;
   logic [36:0]  miss_data;
   logic         miss_credit;
+  logic         fill_ready;
   logic         fill_valid;
   logic [1:0]   fill_beat;
   logic         fill_kind;
@@ -80,6 +82,7 @@ module tbc_bank_tb;
     .miss_valid     (miss_valid),
     .miss_data      (miss_data),
     .miss_credit    (miss_credit),
+    .fill_ready     (fill_ready),
     .fill_valid     (fill_valid),
     .fill_beat      (fill_beat),
     .fill_kind      (fill_kind),
@@ -200,6 +203,7 @@ module tbc_bank_tb;
   int      beats_sent;
 
   // grants
+  int       most_places[4];
   bit [3:0] grant_ring[RING];
   bit [3:0] grant_history[RING];
   longint   hold_since[4];
@@ -223,6 +227,7 @@ module tbc_bank_tb;
   bit     core_rst_n_before;
   bit     fill_link_before;
   longint link_low_since;
+  longint link_high_since;
   bit     bist_seen_low;
 
   // samples of the current and previous cycle
@@ -230,6 +235,8 @@ module tbc_bank_tb;
   bit [3:0] ready_before;
   bit [3:0] pending_now;
   bit       busy_now;
+  bit       fill_ready_now;
+  bit       fill_ready_before;
 
   // Knobs set by the test program
   bit       reset_knob;
@@ -248,6 +255,8 @@ module tbc_bank_tb;
   int       credit_delay_max;
   bit       hold_new_fills;
   bit       fill_pause;
+  int       pause_after_beats;
+  int       eager_port;
   bit       link_knob;
   bit [6:0] window_knob;
   bit       inval_request;
@@ -483,6 +492,34 @@ module tbc_bank_tb;
       end
   endfunction
 
+  // A fill request names a sector that some fetch inside the bank needs
+  function automatic bit miss_wanted(bit kind, bit [29:0] address);
+    int unsigned index_allowed[$];
+    int unsigned windows[$];
+    bit [31:0]   entry;
+    foreach (outstanding[key]) begin
+      fetch_t fetch;
+      fetch = outstanding[key];
+      if (!kind) begin
+        if (fetch.ia[29:3] == address[29:3]) return 1;
+        continue;
+      end
+      if (index_versions.exists(fetch.ia)) index_versions[fetch.ia].allowed(fetch.accepted, cycle, index_allowed);
+      else begin
+        index_allowed.delete();
+        index_allowed.push_back(0);
+      end
+      window_history.allowed(fetch.accepted, cycle, windows);
+      foreach (index_allowed[i]) begin
+        entry = index_entry(index_sector(seed, fetch.ia, index_allowed[i]), fetch.triangle);
+        if (entry_status(entry) != STATUS_HIT) continue;
+        foreach (windows[w])
+          if (vertex_address(entry, 7'(windows[w])) == address[26:0]) return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   // Miss port and the L2 model behind it
   function automatic void receive_miss();
     sector_t sector;
@@ -503,6 +540,8 @@ module tbc_bank_tb;
     if (sector.kind == 1'b0 && sector.addr[2:0] != 3'd0) fail("index miss address with nonzero [2:0]");
     if (sector.kind == 1'b1 && sector.addr[29:27] != 3'd0) fail("vertex miss address with nonzero [29:27]");
     if (int'(sector.entry) >= MERGE_ENTRIES) fail($sformatf("merge entry %0d out of range", sector.entry));
+    if (!miss_wanted(sector.kind, sector.addr))
+      fail($sformatf("fill request for %0d:%h, which no fetch inside the bank needs", sector.kind, sector.addr));
 
     foreach (l2_pending[i])
       if (l2_pending[i].entry == sector.entry) fail($sformatf("entry %0d sent again while open", sector.entry));
@@ -571,7 +610,9 @@ module tbc_bank_tb;
     end
     if (!link_knob || bist_mode_knob || fill_pause) return;
 
+    // beat 0 only on a ready bank, the rest of the sector whenever it comes
     if (!active_on) begin
+      if (!fill_ready_before) return;
       foreach (l2_pending[i])
         if (!l2_pending[i].held && l2_pending[i].ready_at <= cycle) candidates.push_back(i);
       if (candidates.size() == 0) return;
@@ -586,6 +627,10 @@ module tbc_bank_tb;
     drive_beat(active, 2'(active_beat));
     active_beat++;
     beats = active.kind ? VERTEX_BEATS : INDEX_BEATS;
+    if (pause_after_beats > 0 && active_beat == pause_after_beats && active_beat < beats) begin
+      fill_pause = 1;
+      pause_after_beats = 0;
+    end
     if (active_beat == beats) begin
       active_on = 0;
       complete_sector(active);
@@ -606,6 +651,11 @@ module tbc_bank_tb;
 
   function automatic void release_held();
     foreach (l2_pending[i]) l2_pending[i].held = 0;
+  endfunction
+
+  function automatic void release_sector(bit kind, bit [29:0] address);
+    foreach (l2_pending[i])
+      if (l2_pending[i].kind == kind && l2_pending[i].addr == address) l2_pending[i].held = 0;
   endfunction
 
   // Link down: L2 forgets every request, the bank sends its open entries again
@@ -721,7 +771,15 @@ module tbc_bank_tb;
       end
       return;
     end
-    if (!traffic_on || !rng.percent(traffic_rate)) return;
+    if (!traffic_on) return;
+    if (eager_port >= 0 && ready_before[eager_port]) begin
+      port = 2'(eager_port);
+      ia = pick_address(port);
+      triangle = 3'(rng.below(8));
+      present(port, ia, triangle);
+      return;
+    end
+    if (!rng.percent(traffic_rate)) return;
     usable = ready_before & port_enable;
     for (int p = 0; p < 4; p++)
       if (usable[p]) choices.push_back(p);
@@ -768,13 +826,22 @@ module tbc_bank_tb;
         if (bist_done !== 1'b0) fail("bist_done high in reset");
         if (bist_fail !== 8'd0) fail("bist_fail set in reset");
         if (cfg_inval_busy !== 1'b0) fail("cfg_inval_busy high in reset");
+        if (rsp_pending !== 4'd0) fail("rsp_pending set in reset");
+        if (fill_ready !== 1'b0) fail("fill_ready high in reset");
+        if (cfg_hit !== 1'b0 || cfg_miss !== 1'b0) fail("cfg_hit or cfg_miss pulse in reset");
       end
       return;
     end
 
     if ($isunknown({req_ready, rsp_valid, rsp_pending, miss_valid, cfg_inval_busy, cfg_hit, cfg_miss,
-                    bist_idle, bist_done, bist_fail}))
+                    bist_idle, bist_done, bist_fail, fill_ready}))
       fail("control output unknown after reset");
+
+    // nothing can have issued in the first cycles after a reset
+    if (cycle <= reset_ended + 3 && {rsp_valid, rsp_pending, miss_valid, cfg_inval_busy, cfg_hit, cfg_miss,
+                                     bist_done, bist_fail} !== '0)
+      fail($sformatf("control outputs %b %b %b %b %b %b %b %b in cycle %0d after reset", rsp_valid, rsp_pending,
+                     miss_valid, cfg_inval_busy, cfg_hit, cfg_miss, bist_done, bist_fail, cycle - reset_ended));
     if (rsp_valid && $isunknown(rsp_data)) fail("rsp_data unknown");
     if (miss_valid && $isunknown(miss_data)) fail("miss_data unknown");
 
@@ -803,6 +870,37 @@ module tbc_bank_tb;
           fail($sformatf("port %0d holds a response but rsp_pending is low", fetch.port));
       end
     end
+    // Every issued fetch holds a pool place or a waiter place. Known hits hold
+    // pool places, so their count is a lower bound on the pool's use.
+    begin
+      int places[4];
+      int issued[4];
+      int pool_total;
+      int issued_total;
+      pool_total = 0;
+      issued_total = 0;
+      for (int p = 0; p < 4; p++) begin
+        places[p] = 0;
+        issued[p] = 0;
+      end
+      foreach (outstanding[key])
+        if (outstanding[key].accepted < cycle) begin
+          issued[outstanding[key].port]++;
+          if (outstanding[key].resident) places[outstanding[key].port]++;
+        end
+      for (int p = 0; p < 4; p++) begin
+        if (places[p] > PORT_POOL_CAP) fail($sformatf("port %0d holds %0d pool places, over its cap", p, places[p]));
+        if (issued[p] > PORT_POOL_CAP + PORT_WAITER_CAP)
+          fail($sformatf("port %0d has %0d fetches inside, more than its pool and waiter shares", p, issued[p]));
+        if (places[p] > most_places[p]) most_places[p] = places[p];
+        pool_total += places[p];
+        issued_total += issued[p];
+      end
+      if (pool_total > RESPONSE_POOL) fail($sformatf("%0d pool places in use", pool_total));
+      if (issued_total > RESPONSE_POOL + WAITER_PLACES)
+        fail($sformatf("%0d fetches inside, more than the pool and the waiter store", issued_total));
+    end
+
     for (int p = 0; p < 4; p++) begin
       if (held_hits[p] > PORT_POOL_CAP) fail($sformatf("port %0d holds %0d responses, over its cap", p, held_hits[p]));
       if (rsp_pending[p] && cycle - port_last_response[p] > 3) begin
@@ -841,9 +939,18 @@ module tbc_bank_tb;
       void'(idle_ends.pop_front());
     end
     if (outstanding.size() > 0 || l2_pending.size() > 0 || active_on || miss_valid || credit_returns.size() > 0
-        || directed.size() > 0 || bist_mode_knob || bist_running)
+        || directed.size() > 0 || bist_mode_knob || bist_running || stale_beats.size() > 0)
       quiet_since = cycle;
     if (cycle >= quiet_since + 12 && !bist_idle) fail("bist_idle low in a quiet bank");
+    if (cycle >= quiet_since + 12 && cycle >= reset_ended + 4 && req_ready !== 4'hF)
+      fail($sformatf("req_ready %b in a quiet bank", req_ready));
+
+    // fill handshake
+    if (!fill_link_up && cycle >= link_low_since + 3 && fill_ready) fail("fill_ready high while the link is down");
+    if (bist_mode_knob && cycle >= mode_since + 3 && fill_ready) fail("fill_ready high in BIST mode");
+    if (cycle >= quiet_since + 12 && cycle >= reset_ended + 4 && fill_link_up && cycle >= link_high_since + 4
+        && !fill_ready)
+      fail("fill_ready low in a quiet bank with the link up");
 
     // BIST status
     if (bist_mode_knob && cycle >= mode_since + 2 && req_ready !== 4'd0) fail("req_ready high in BIST mode");
@@ -856,6 +963,8 @@ module tbc_bank_tb;
       bist_seen_low = 1;
     end
     if (bist_running && bist_seen_low && bist_done) begin
+      if (cycle - bist_started < BIST_CYCLES || cycle - bist_started > BIST_CYCLES + 16)
+        fail($sformatf("March C- took %0d cycles, expected %0d", cycle - bist_started, BIST_CYCLES));
       bist_running = 0;
       bist_finished = cycle;
     end
@@ -899,6 +1008,7 @@ module tbc_bank_tb;
       link_low_since = cycle;
       drop_link();
     end
+    if (!fill_link_before && link_knob) link_high_since = cycle;
     fill_link_before = link_knob;
 
     drive_request();
@@ -934,6 +1044,8 @@ module tbc_bank_tb;
     ready_now = req_ready;
     pending_now = rsp_pending;
     busy_now = cfg_inval_busy;
+    fill_ready_before = fill_ready_now;
+    fill_ready_now = fill_ready === 1'b1;
     if (checks_on) check_cycle();
     drive_cycle();
     if (checks_on && outstanding.size() > 0 && cycle - last_progress > STALL_LIMIT) begin
@@ -1050,6 +1162,8 @@ module tbc_bank_tb;
     credit_delay_max = 4;
     hold_new_fills = 0;
     fill_pause = 0;
+    pause_after_beats = 0;
+    eager_port = -1;
     link_knob = 1;
     inval_request = 0;
     bist_mode_knob = 0;
@@ -1108,6 +1222,17 @@ module tbc_bank_tb;
     fill_latency_min = 2;
     fill_latency_max = 12;
     cycles(2000);
+
+    // sectors back to back, to fill the sector buffers
+    gap_rate = 0;
+    fill_latency_min = 1;
+    fill_latency_max = 3;
+    for (int p = 0; p < 4; p++) begin
+      warm_share[p] = 40;
+      pool_share[p] = 30;
+    end
+    pool_tags = 8;
+    cycles(1500);
     traffic_on = 0;
     wait_quiet(4000);
   endtask
@@ -1118,8 +1243,10 @@ module tbc_bank_tb;
     fill_latency_min = 300;
     fill_latency_max = 700;
     credit_delay_max = 2;
-    for (int i = 0; i < 48; i++)
-      for (int t = 0; t < 2; t++)
+    // one fetch a sector first, so that waiters alone cannot fill the store
+    // before every entry is open
+    for (int t = 0; t < 2; t++)
+      for (int i = 0; i < 48; i++)
         queue_fetch(2'(i % 4), index_address(22'(100 + i), {1'b1, 4'(i % 16)}, BANK), 3'(t * 3));
     cycles(200);
     for (int p = 0; p < 4; p++) begin
@@ -1195,15 +1322,16 @@ module tbc_bank_tb;
   endtask
 
   // one port's grants withheld: its cap holds and the others flow
-  task automatic watch_others(int length, int longest_gap, ref int most);
+  task automatic watch_others(int length, int longest_gap, ref int most, input int held_port = 0);
     for (int i = 0; i < length; i++) begin
       int held;
       held = 0;
-      foreach (outstanding[key]) if (outstanding[key].port == 0) held++;
+      foreach (outstanding[key]) if (outstanding[key].port == held_port) held++;
       if (held > most) most = held;
-      for (int p = 1; p < 4; p++)
-        if (cycle - port_last_response[p] > longest_gap) begin
-          fail($sformatf("port %0d got no response for %0d cycles while port 0 was held", p, longest_gap));
+      for (int p = 0; p < 4; p++)
+        if (p != held_port && cycle - port_last_response[p] > longest_gap) begin
+          fail($sformatf("port %0d got no response for %0d cycles while port %0d was held", p, longest_gap,
+                         held_port));
           port_last_response[p] = cycle;
         end
       cycles(1);
@@ -1215,21 +1343,31 @@ module tbc_bank_tb;
 
     warm_up();
 
-    // pooled hits on the held port
-    set_hold(4'b0001);
-    for (int p = 0; p < 4; p++) begin
-      warm_share[p] = (p == 0) ? 100 : 70;
-      pool_share[p] = (p == 0) ? 0 : 25;
-      port_last_response[p] = cycle;
+    // pooled hits on each held port in turn, offered on every cycle that it is ready
+    for (int held_port = 0; held_port < 4; held_port++) begin
+      set_hold(4'(1 << held_port));
+      for (int p = 0; p < 4; p++) begin
+        warm_share[p] = (p == held_port) ? 100 : 70;
+        pool_share[p] = (p == held_port) ? 0 : 25;
+        port_last_response[p] = cycle;
+        most_places[p] = 0;
+      end
+      eager_port = held_port;
+      traffic_on = 1;
+      most = 0;
+      watch_others(held_port == 0 ? 1500 : 600, 400, most, held_port);
+      $display("held port %0d: at most %0d fetches inside, %0d known pool places", held_port, most,
+               most_places[held_port]);
+      if (most > PORT_POOL_CAP)
+        fail($sformatf("held port %0d reached %0d responses, over its cap of %0d", held_port, most, PORT_POOL_CAP));
+      if (most_places[held_port] == 0) fail($sformatf("held port %0d never held a pool place", held_port));
+      eager_port = -1;
+      set_hold(4'b0000);
+      traffic_on = 0;
+      wait_quiet(3000);
     end
-    traffic_on = 1;
-    most = 0;
-    watch_others(1500, 400, most);
-    if (most != PORT_POOL_CAP)
-      fail($sformatf("held port reached %0d responses, expected its cap of %0d", most, PORT_POOL_CAP));
-    set_hold(4'b0000);
-    traffic_on = 0;
-    wait_quiet(3000);
+    warm_share[0] = 100;
+    pool_share[0] = 0;
 
     // held port with misses: its waiters must not stop the others
     set_hold(4'b0001);
@@ -1311,9 +1449,123 @@ module tbc_bank_tb;
     end
   endtask
 
+  // Split sector: the link pauses after some beats of sector B while a new
+  // miss allocates an entry, then the rest of B arrives and must install.
+  // Index sectors use triangles without a vertex lookup, vertex sectors come
+  // from warm index sectors under a window that no fetch used before.
+  task automatic wait_misses(int count, int limit);
+    longint start;
+    start = cycle;
+    while (misses_received < count) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("%0d of %0d fill requests after %0d cycles", misses_received, count, limit));
+        finish();
+      end
+      cycles(1);
+    end
+  endtask
+
+  task automatic wait_pause(int limit);
+    longint start;
+    start = cycle;
+    while (!fill_pause) begin
+      if (cycle - start > limit) begin
+        fail("the split sector did not start");
+        finish();
+      end
+      cycles(1);
+    end
+  endtask
+
+  task automatic split_sector(bit vertex);
+    bit [29:0] ia[4];
+    bit [2:0]  triangle[4];
+    bit [26:0] va[4];
+    bit [29:0] target;
+    int        found;
+    int        first_miss;
+    int        sectors;
+
+    found = 0;
+    if (!vertex) begin
+      for (int tag = 700; found < 3; tag++)
+        for (int t = 0; t < 8; t++) begin
+          bit [29:0] candidate;
+          candidate = index_address(22'(tag), 5'(20 + found), BANK);
+          if (entry_status(index_entry(index_sector(seed, candidate, index_version(candidate)), 3'(t))) != STATUS_HIT) begin
+            ia[found] = candidate;
+            triangle[found] = 3'(t);
+            found++;
+            break;
+          end
+        end
+    end else begin
+      window_knob = 7'd9;
+      cycles(20);
+      for (int set = 0; set < 16 && found < 4; set++)
+        for (int t = 0; t < 8 && found < 4; t++) begin
+          bit [29:0] candidate;
+          bit [31:0] entry;
+          bit        fresh;
+          candidate = index_address(22'd0, 5'(set), BANK);
+          entry = index_entry(index_sector(seed, candidate, index_version(candidate)), 3'(t));
+          if (entry_status(entry) != STATUS_HIT) continue;
+          fresh = 1;
+          for (int i = 0; i < found; i++) if (va[i] == vertex_address(entry, 7'd9)) fresh = 0;
+          if (!fresh) continue;
+          ia[found] = candidate;
+          triangle[found] = 3'(t);
+          va[found] = vertex_address(entry, 7'd9);
+          found++;
+        end
+      if (found < 4) fail("too few vertex sectors for the split sector test");
+    end
+    sectors = vertex ? 4 : 3;
+    target = vertex ? {3'd0, va[1]} : {ia[1][29:3], 3'd0};
+
+    // A and B wait at L2, and B alone is returned
+    first_miss = misses_received;
+    hold_new_fills = 1;
+    queue_fetch(2'd0, ia[0], triangle[0]);
+    wait_misses(first_miss + 1, 500);
+    queue_fetch(2'd1, ia[1], triangle[1]);
+    wait_misses(first_miss + 2, 500);
+    pause_after_beats = vertex ? 2 : 1;
+    release_sector(vertex, target);
+    wait_pause(500);
+
+    // a new entry opens between the beats of B
+    for (int round = 2; round < sectors; round++) begin
+      queue_fetch(2'(round), ia[round], triangle[round]);
+      wait_misses(first_miss + round + 1, 500);
+      cycles(10);
+      if (round + 1 < sectors) pause_after_beats = round + 1;
+      fill_pause = 0;
+      if (round + 1 < sectors) wait_pause(200);
+    end
+    cycles(100);
+    hold_new_fills = 0;
+    release_held();
+    wait_quiet(3000);
+    if (misses_received - first_miss != sectors)
+      fail($sformatf("%0d fill requests for %0d sectors around a split sector", misses_received - first_miss, sectors));
+
+    // B is cached
+    first_miss = misses_received;
+    queue_fetch(2'd3, ia[1], triangle[1]);
+    wait_quiet(1000);
+    if (misses_received != first_miss) fail($sformatf("split sector %h was not installed", target));
+    if (vertex) begin
+      window_knob = 7'd0;
+      cycles(20);
+    end
+  endtask
+
   // fill link down in mid-fill: open entries are sent again
   task automatic test_link_down();
     warm_up();
+    split_sector(0);
+    split_sector(1);
     for (int p = 0; p < 4; p++) begin
       warm_share[p] = 60;
       pool_share[p] = 30;
@@ -1435,6 +1687,7 @@ module tbc_bank_tb;
     last_inval = -1;
     quiet_old_since = 0;
     link_low_since = 0;
+    link_high_since = 0;
     bist_seen_low = 0;
     idle_open = 0;
     quiet_since = 0;
@@ -1452,6 +1705,8 @@ module tbc_bank_tb;
     ready_before = '0;
     pending_now = '0;
     busy_now = 0;
+    fill_ready_now = 0;
+    fill_ready_before = 0;
     window_knob = '0;
     reset_knob = 1;
     for (int p = 0; p < 4; p++) begin
@@ -1459,6 +1714,7 @@ module tbc_bank_tb;
       port_responses[p] = 0;
       port_last_response[p] = 0;
       hold_since[p] = 0;
+      most_places[p] = 0;
     end
     for (int i = 0; i < RING; i++) begin
       grant_ring[i] = '0;

@@ -334,7 +334,7 @@ module tbc_top_tb;
     last_progress = cycle;
 
     if (request.op != OP_FETCH) begin
-      if (data[12:0] != 0 || data[18:16] != 0 || data[175:56] != 0)
+      if (data[12:0] != 0 || data[18:16] != 0 || data[175:56] != 0 || (request.op != OP_READ && data[55:32] != 0))
         fail($sformatf("port %0d configuration response %h has nonzero fields", port, data));
       if (data[15:13] != STATUS_CONFIG && data[15:13] != STATUS_ERROR)
         fail($sformatf("port %0d configuration response with status %0d", port, data[15:13]));
@@ -565,7 +565,7 @@ module tbc_top_tb;
     last_progress = cycle;
     if (l2_buffer.size() >= L2_REQUEST_CREDITS) fail("fill request sent without a request credit");
     if (int'(entry) >= MERGE_ENTRIES) fail($sformatf("fill request names merge entry %0d", entry));
-    if (kind == 1'b0 && address[2:0] != 3'd0 && address[2:0] != bank)
+    if (kind == 1'b0 && address[2:0] != bank)
       fail($sformatf("index fill request %h names bank %0d", address, bank));
     if (kind == 1'b1 && address[29:27] != 3'd0) fail($sformatf("vertex fill request %h above 27 bits", address));
     foreach (l2_pending[i])
@@ -649,7 +649,7 @@ module tbc_top_tb;
     if (!fabric_rst_n) begin
       if (fabric_rst_before) fabric_reset_fabric_start = fabric_cycle;
       fabric_rst_before = 0;
-      if (checks_on && fabric_cycle - fabric_reset_fabric_start >= 6 && (l2_req_valid !== 1'b0 || l2_fill_credit !== 1'b0))
+      if (checks_on && fabric_cycle - fabric_reset_fabric_start >= 5 && (l2_req_valid !== 1'b0 || l2_fill_credit !== 1'b0))
         fail("fill link output active while fabric_rst_n is low");
       l2_reset();
     end else begin
@@ -663,7 +663,7 @@ module tbc_top_tb;
   // Core cycle
   always @(negedge core_clk) begin
     cycle++;
-    if (checks_on && core_in_reset && cycle - core_reset_started >= 8)
+    if (checks_on && core_in_reset && cycle - core_reset_started >= 5)
       for (int p = 0; p < 4; p++) begin
         if (req_ready[p] !== 1'b0) fail($sformatf("tp%0d_req_ready high in core reset", p));
         if (rsp_valid[p] !== 1'b0) fail($sformatf("tp%0d_rsp_valid high in core reset", p));
@@ -671,9 +671,9 @@ module tbc_top_tb;
     if (checks_on && !core_in_reset)
       for (int p = 0; p < 4; p++)
         if ($isunknown({req_ready[p], rsp_valid[p]})) fail($sformatf("port %0d control output unknown", p));
-    if (checks_on && !core_in_reset && cycle == core_reset_ended + 24)
+    if (checks_on && !core_in_reset && cycle == core_reset_ended + 17)
       for (int p = 0; p < 4; p++)
-        if (!port_open[p]) fail($sformatf("tp%0d_req_ready still low 24 cycles after core reset", p));
+        if (!port_open[p]) fail($sformatf("tp%0d_req_ready still low 16 cycles after core reset", p));
     if (!core_in_reset && !req_ready[0] && !req_ready[1] && !req_ready[2] && !req_ready[3]) begin
       closed_run++;
       if (closed_run == 200) ports_closed_at = cycle;
@@ -1321,6 +1321,41 @@ module tbc_top_tb;
       config_model.link_up = 1;
       expect_register(0, REG_STATUS, 24'd1);
     end
+    queued_miss_reset();
+  endtask
+
+  // A fill request queued in the top across a fabric reset must not reach L2
+  // twice. L2 keeps its request places, so misses back up into the top, and
+  // sector A has an entry in each generation. Afterwards A is rewritten and
+  // invalidated twice, and each fetch after an invalidate must bring the new A.
+  task automatic queued_miss_reset();
+    bit [29:0] sector_a;
+    int        requests_before;
+
+    sector_a = index_address(22'd900, 5'd21, 3'd4);
+    l2_service_rate = 0;
+    requests_before = l2_requests;
+    orders[0].push_back(fetch_order(sector_a, 3'd0));
+    for (int i = 0; i < 16; i++)
+      orders[1 + i % 3].push_back(fetch_order(index_address(22'(910 + i), 5'(16 + i / 8), 3'(i % 8)), 3'(i % 8)));
+    cycles(300);
+    if (l2_requests - requests_before != L2_REQUEST_CREDITS)
+      fail($sformatf("%0d fill requests sent on %0d request credits", l2_requests - requests_before,
+                     L2_REQUEST_CREDITS));
+    invalidate(1);
+    orders[2].push_back(fetch_order(sector_a, 3'd1));
+    cycles(100);
+    fabric_reset(30);
+    config_model.link_up = 1;
+    l2_service_rate = 60;
+    wait_quiet(8000);
+
+    for (int round = 0; round < 2; round++) begin
+      rewrite_index(sector_a);
+      invalidate(3);
+      for (int t = 0; t < 8; t++) orders[t % 4].push_back(fetch_order(sector_a, 3'(t)));
+      wait_quiet(4000);
+    end
   endtask
 
   // MBIST_RUN through the TAP in mid-traffic
@@ -1375,10 +1410,10 @@ module tbc_top_tb;
       rsp_rate[p] = 80;
     end
     cycles(300);
+    start = cycle;
     tap_ir(IR_MBIST_RUN);
     tap_dr(1, 128'd1, captured);
     tap_ir(IR_MBIST_STATUS);
-    start = cycle;
     seen = 0;
     done = 0;
     while (!done) begin
