@@ -246,7 +246,8 @@ corner at both levels, on trial netlists of the RTL, with the bank as a
 black box at the top. With a timing view written from the bank's trial
 netlist, eight registers of the top are left unconstrained. They take
 miss_data[35], which the trial bank drives from a tie cell, because the top
-bit of the entry number is never set with 16 merge entries.
+bit of the entry number is never set with 16 or fewer merge entries (the
+bank has 12).
 
 The crossing check was run on unplaced trial layouts. It passes at the bank
 and fails at the top in two places: on the unstitched scan outputs, and on

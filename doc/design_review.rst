@@ -1,16 +1,24 @@
 Minden-TBC design review
 ========================
 
-The plan was reviewed twice before design work, each time by readers who
-had only the requirements and the plan and reported only faults they could
-show with a failing case. Rows R1 to R11 come from the first review and C1
-to C5 from the second. The fix column gives the rule that is now in
-Minden-TBC specification or Minden-TBC interface. No test or run has been
-made yet, so every row is open until the run in its last column passes.
+The plan was reviewed twice before design work, each time against the
+requirements and the plan alone, and only faults that could be shown with a
+failing case were reported. Rows R1 to R11 come from the first review and
+C1 to C5 from the second. Rows F1, F2 and P1 are the faults that the
+protocol models found (Protocol models, Faults found). The fix column gives
+the rule as built, which is now in Minden-TBC specification or Minden-TBC
+interface. The last two columns name the runs that cover each row and their
+result on commit 76dae71.
+
+The bank bench runs are workload, parked, invalidate, grant_hold, bist,
+core_reset, link_down, window and random (seed 1), and all pass.
+The top bench runs are workload, random (seed 1), port_stall,
+config, invalidate, core_reset, fabric_reset, mbist and conflict, and all
+pass. Both protocol models pass (``make model``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 7 30 22 6
+   :widths: 5 28 7 28 22 10
 
    * - ID
      - failing case
@@ -29,10 +37,9 @@ made yet, so every row is open until the run in its last column passes.
        slot that a fill op, its empty slot, a replay or a retry will take,
        so an accepted fetch issues at once and waiting happens in the top
        (Minden-TBC specification, Issue and request ready).
-     - * Bank bench, run mixing misses, fills and replays into a hit
-         stream and printing FIGURE hit_latency_max_cycles over every hit.
+     - * Bank bench, workload run (FIGURE hit_latency_max_cycles 9).
        * Pipeline model.
-     - not yet run
+     - pass
    * - R2
      - A consumer holds tp0_rsp_ready low. Port-0 responses fill a bank's
        single in-order queue, replays find no space, the next fill op waits
@@ -44,9 +51,9 @@ made yet, so every row is open until the run in its last column passes.
        in any order. Partial: this holds for one stalled port. Two stalled
        ports can fill one bank's pool, and that bank then stops for every
        port until one resumes (Minden-TBC interface, Stalled response ports).
-     - Top bench, run with one response port held not ready for a few
-       thousand cycles while the other ports run hits and misses.
-     - not yet run
+     - * Top bench, port_stall run.
+       * Bank bench, grant_hold run (bank side).
+     - pass for one stalled port; two stay open
    * - R3
      - With every merge entry open and a long fill latency, new misses park
        without bound and a miss at the compare stage finds no place, so a
@@ -54,14 +61,13 @@ made yet, so every row is open until the run in its last column passes.
        would find none and the bank would stop with every port ready.
      - high
      - Waiters and parked misses hold no pool place. The ready rule keeps a
-       waiter place for every fetch in the pipeline. Parked misses retry
-       oldest first and take the next entry that frees (specification,
+       waiter place for every operation that can still miss. While an entry
+       is free, one parked miss at a time is retried, chosen round-robin
+       among those whose port has a pool place (Minden-TBC specification,
        Waiters, replays and parked misses).
-     - * Bank bench, run with more distinct misses than MERGE_ENTRIES in
-         flight and a long fill latency, checking one response for every
-         request.
+     - * Bank bench, parked run.
        * Pipeline model, deadlock check.
-     - not yet run
+     - pass
    * - R4
      - A miss on sector X opens an entry and L2 reads the old X. Software
        rewrites X and invalidates. A fetch of X accepted after the
@@ -72,9 +78,9 @@ made yet, so every row is open until the run in its last column passes.
        Old-generation entries install nothing and take no new waiters. A
        second invalidate waits until no old entry is open (specification,
        Invalidate and generations).
-     - Top bench, run that misses on X, changes X in the backing memory,
-       invalidates and fetches X again, expecting the new data.
-     - not yet run
+     - * Bank bench, invalidate run.
+       * Top bench, invalidate run.
+     - pass
    * - R5
      - The top raises a registered ready for a bank, the port's consumer
        then drops tp0_rsp_ready, and the bank's response has nowhere to
@@ -84,14 +90,12 @@ made yet, so every row is open until the run in its last column passes.
      - The bank sends a response only under a grant that the top gives two
        cycles ahead, when the port's output stage has a place for it. The
        top grants each fetch's port eight cycles after presenting it, so
-       hits leave in cycle 9 (Minden-TBC interface, Response grants). This replaces
-       the first fix, landing buffers under credits, which failed C4 and
-       C5.
-     - * Top bench, workload run (FIGURE hit_triangles_per_cycle at least
-         4.0).
-       * Top bench, run with random tpN_rsp_ready checking one response for
-         every request.
-     - not yet run
+       hits leave in cycle 9 (Minden-TBC interface, Response grants). This
+       replaces the first fix, landing buffers under credits, which failed
+       C4 and C5.
+     - * Top bench, workload run (FIGURE hit_triangles_per_cycle 4.000).
+       * Top bench, random run, seed 1.
+     - pass
    * - R6
      - A core reset arrives after beat 0 of sector X has reached a bank. A
        new miss on X allocates an entry after the reset, and the old beat 1
@@ -101,58 +105,57 @@ made yet, so every row is open until the run in its last column passes.
      - Beats carry their number, entry and generation, a sector's beats
        are consecutive on the link, and a bank assembles in beat order,
        restarts on beat 0, drops beats out of order and clears the per-beat
-       valid bits at allocation and on either reset (Minden-TBC specification, Fill
-       assembly).
-     - * Top bench, runs asserting core_rst_n and fabric_rst_n each alone
-         in the middle of a fill, with a fetch of the same sector in the
-         first cycle after the reset ends.
+       valid bits on core reset and while fill_link_up is low (Minden-TBC
+       specification, Fill assembly).
+     - * Bank bench, core_reset and link_down runs.
+       * Top bench, core_reset and fabric_reset runs.
        * Fill link model.
-     - not yet run
+     - pass
    * - R7
      - A fetch passes the port at the edge that closes the ports. The banks
        read idle while it is still in the skid buffer and crossbar
        register, BIST starts, and the fetch then reads March patterns or
        its fill writes a macro under test, failing a good macro.
      - high
-     - Idle includes the skid buffers, crossbar and spine registers, output
-       stages, miss queues and fill link, sampled after the transit depth.
-       A bank takes no request and no fill while bist_mode is high
-       (Minden-TBC specification, BIST controller).
-     - Top bench, run that loads MBIST_RUN through the TAP in mid-traffic
-       and expects every request answered and no fail bit.
-     - not yet run
+     - Idle includes the port registers, spine queues, crossbar registers,
+       grants in flight, output stages, miss places and fill link, held for
+       eight cycles in a row. A bank takes no request and no fill while
+       bist_mode is high (Minden-TBC specification, BIST controller).
+     - Top bench, mbist run.
+     - pass
    * - R8
      - With trst_n through a two-stage synchronizer, the TAP stays in
        Test-Logic-Reset for two TCK edges after trst_n rises, so a host
        that moves to Shift-IR at once loads the wrong instruction.
      - medium
      - The TAP's flops are cleared directly by trst_n, and only the signals
-       between the TAP and the core are synchronized (Minden-TBC specification, TAP).
-     - TAP bench, run that reads IDCODE from the first TCK edge after
-       trst_n rises.
-     - not yet run
+       between the TAP and the core are synchronized (Minden-TBC
+       specification, TAP).
+     - Top bench, every run. Each starts by reading IDCODE from the first
+       tck edge after trst_n rises.
+     - pass
    * - R9
      - In a 120 x 168 um outline the macros take 7,985 um2 of 20,160 um2,
        and about 6,200 scan flops take 2,250 um2 more, which leaves less
        than an INVx1 for each other instance at 54% utilization.
      - high
      - The outline is set from the scan-swapped netlist at the chosen
-       MERGE_ENTRIES. The planning figure is about 128 x 179 um and the die
-       about 546 x 435 um (Minden-TBC specification, Sizes).
-     - * First synthesis cell count.
-       * Utilization report of the bank floorplan script.
-     - not yet run
+       MERGE_ENTRIES (Minden-TBC specification, Sizes).
+     - * Synthesis at 12 entries, 24,918 cells (Merge table size, Second
+         sweep, after the third sector buffer).
+       * Run bank-7's floorplan, 130.5 x 182.0 um at 54.05%.
+     - pass
    * - R10
      - Three stacked 46.8 um macros and the 20 um band take 160.4 of 168 um,
        which leaves 7.6 um for four 2 um halo edges and squeezes the logic
        column below 50 um.
      - medium
-     - The larger outline of R9 leaves about 10 um to spare in depth after
-       the halos, and every macro keeps its 2 um halo (Minden-TBC specification, Bank
-       floorplan).
+     - The larger outline of R9 leaves about 13.6 um to spare in depth
+       after the halos, and every macro keeps its 2 um halo (Minden-TBC
+       specification, Bank floorplan).
      - Floorplan check script on the placed bank (halos, orientation, pin
-       sides).
-     - not yet run
+       sides), 37 of 37 checks.
+     - pass
    * - R11
      - Output data must reach the pin by 1000 - 450 - 30 = 520 ps, so the
        port registers must be clocked within about 365 ps, while a
@@ -163,10 +166,10 @@ made yet, so every row is open until the run in its last column passes.
        Clock insertion is budgeted at most 200 ps inside a bank and about
        350 ps to every core_clk register of both levels (specification,
        Clocking).
-     - * Top timing after clock tree synthesis at the slow corner in func
-         mode with the port budgets.
-       * Flat timing script.
-     - not yet run
+     - Run top-4. The top's core_clk registers arrive about 475 ps after
+       the core_clk pin at the slow corner, against the target of about
+       350 ps.
+     - open
    * - C1
      - Vertex sector V has an open entry and L2 has read the old V. V is
        rewritten and invalidated, a new fetch allocates a new entry, and
@@ -179,12 +182,10 @@ made yet, so every row is open until the run in its last column passes.
        After a core reset the fill link drops every beat and sends no miss
        until an outstanding-sector count that survives the reset reaches
        zero (Minden-TBC specification, Fill link).
-     - * Top bench, run that holds an old fill across an invalidate and
-         releases it after a new miss on the same sector.
-       * Top bench, run with a core reset while fills are held on the link,
-         fetching the same sectors after it.
+     - * Bank bench, invalidate run.
+       * Top bench, invalidate and core_reset runs.
        * Fill link model.
-     - not yet run
+     - pass
    * - C2
      - March C- leaves every macro word at zero, but the valid flip-flops
        keep their values. After BIST on a warm cache, a fetch with a zero
@@ -194,10 +195,9 @@ made yet, so every row is open until the run in its last column passes.
      - bist_start clears every index and vertex valid bit and the
        replacement state, and they stay clear until the run ends
        (Minden-TBC specification, Memory BIST).
-     - Top bench, run that warms the cache, runs BIST through the TAP, then
-       fetches an index address with a zero tag at vertex window 0,
-       expecting a miss and L2's data.
-     - not yet run
+     - * Bank bench, bist run.
+       * Top bench, mbist run.
+     - pass
    * - C3
      - core_rst_n falls near a clock edge while the fill FIFO is read. The
        asynchronously cleared synchronizer output drives synchronous logic
@@ -208,10 +208,14 @@ made yet, so every row is open until the run in its last column passes.
      - Every reset synchronizer (tbc_reset_sync) follows its two
        asynchronously cleared stages with two ordinary flops, and only
        their output is used as a synchronous reset. The core-side copy of
-       the fabric reset is built the same way (Minden-TBC specification, Resets).
-     - * Clock-domain crossing check of both levels in sign-off.
-       * Four-state reset simulation of each level.
-     - not yet run
+       the fabric reset is built the same way, and the test-mode bypass is
+       built from kit cells (Minden-TBC specification, Resets).
+     - Top bench, core_reset run. It checks the outcome of a core reset in
+       mid-fill, but a reset near a clock edge cannot show in zero-delay
+       simulation, so the synchronizer itself is left to the crossing
+       check, which still fails at the top in run top-4 on the scan
+       outputs and on list entries.
+     - simulation passes; crossing check open
    * - C4
      - Port 0 stops taking responses after fetches to bank 2. Its responses
        take the shared landing buffer and credits of bank 2, so a port-1
@@ -219,16 +223,17 @@ made yet, so every row is open until the run in its last column passes.
        can also fill the waiter store, which holds ready low for every
        port.
      - high
-     - Landing buffers are replaced by grants for each port (see R5). Each
-       port may hold three quarters of the waiter store, and replays are
-       chosen among ports that have a free pool place. Partial: as in R2,
-       this holds for one stalled port. Two stalled ports can together
-       fill one bank's pool or waiter store.
-     - * Top bench, run with port 0 held not ready after fetches to one
-         bank while port 1 hits and misses in that bank.
-       * Bank bench, run in which one port's misses fill its share of the
-         waiter store.
-     - not yet run
+     - Landing buffers are replaced by grants for each pair of bank and
+       port (see R5), so a stalled port reserves nothing in the top that
+       another port needs, and no number of stalled ports can block the
+       others there. In the bank each port may hold 12 of the 16 pool
+       places and 18 of the 24 waiter places, and replays are chosen among
+       ports that have a free pool place. Partial: two held ports can
+       together hold all 16 pool places of one bank and block the other
+       ports at that bank. This remains a weakness of the design.
+     - * Top bench, port_stall run.
+       * Bank bench, grant_hold run.
+     - pass for one stalled port; two stay open
    * - C5
      - Each port streams hits from its own bank. With two or three landing
        places under a registered credit, a bank sends three responses every
@@ -237,7 +242,49 @@ made yet, so every row is open until the run in its last column passes.
      - high
      - Grants are given two cycles ahead and each port's output stage has
        a place for every grant in flight (six), so one port takes a
-       response every cycle from one bank (Minden-TBC specification, Port stage).
-     - Top bench, run in which each port stays on its own bank, printing
-       FIGURE hit_triangles_per_cycle (at least 4.0).
-     - not yet run
+       response every cycle from one bank (Minden-TBC specification, Port
+       stage).
+     - Top bench, workload run, each port on its own bank (FIGURE
+       hit_triangles_per_cycle 4.000).
+     - pass
+   * - F1
+     - The bank holds beat 0 of entry 1's sector when a new miss allocates
+       entry 0. Clearing the assembly at allocation drops beat 0, beat 1 is
+       then out of order and dropped, L2 never sends the sector again, and
+       entry 1 and its waiters wait forever.
+     - high
+     - An allocation leaves the sector buffers alone. A buffer records the
+       entry and generation of the beat 0 it holds and takes beat n only
+       for that entry with beat n-1 held (Minden-TBC specification, Fill
+       assembly).
+     - * Bank bench, link_down run (a new entry opens between the beats of
+         an index and of a vertex sector).
+       * Fill link model.
+     - pass
+   * - F2
+     - A miss waits in the top's miss place across a fabric reset, and the
+       bank sends its entry again after link-up, so L2 holds two requests
+       for one entry and generation. After two invalidates the second
+       request completes a new entry of the same number and generation
+       with old data.
+     - high
+     - While the link is down the top drops every queued and arriving miss
+       and returns its credit on miss_credit, and misses enter the request
+       FIFO only while the link is up. Link-down lasts at least four cycles
+       (Minden-TBC specification, Fill link).
+     - * Top bench, fabric_reset run (a miss queued in the top across a
+         fabric reset, then two invalidates).
+       * Fill link model.
+     - pass
+   * - P1
+     - Read as "a pool place is free under the cap now", the ready rule
+       lets the top present three fetches of one port in a row before any
+       has issued, and the port then holds more places than its cap.
+     - high
+     - The ready rule counts every promised issue slot as a fetch of its
+       port, for the pool and for the waiter store (Minden-TBC
+       specification, Issue and request ready).
+     - * Bank bench, grant_hold run (a held port offered a fetch on every
+         ready cycle).
+       * Pipeline model.
+     - pass

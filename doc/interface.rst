@@ -401,15 +401,18 @@ Stalled response ports
 
 A port whose consumer holds tpN_rsp_ready low keeps its responses in its
 output stage and in the banks' response pools. In each bank it can hold at
-most 12 of the 16 pool places and three quarters of the waiter store
-(24 of 32 places at 16 merge entries). The other ports go on receiving
-responses from every bank, at a lower rate where the pool is the limit,
-and the fill link keeps moving.
+most 12 of the 16 pool places and 18 of the 24 waiter places. Because a
+port counts the issue slots already promised to it, a held port can stop a
+place or two below 12. The other ports go on receiving responses from
+every bank, at a lower rate where the pool is the limit, and the fill link
+keeps moving.
 
-Two or more stalled ports can together fill the pool or the waiter store of
-one bank. That bank then accepts no fetch from any port until one of the
-stalled consumers takes responses again. No response is lost, and fills go
-on, since fill ops need no pool place.
+In the top, grants are given for each pair of bank and port, so stalled
+ports never hold back the responses of other ports there. In a bank, two
+stalled ports can together hold all 16 pool places. That bank then
+accepts no fetch from any port until one of the stalled consumers takes
+responses again. No response is lost, and fills go on, since fill ops need
+no pool place.
 
 Configuration against fetches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -10,10 +10,10 @@ The cache is built as eight identical bank partitions (tbc_bank, instances
 u_bank0 to u_bank7) under a top level (tbc_top). The top holds the port
 registers, the request and response crossbars, the L2 fill link, the
 configuration registers, the test access port and the BIST controller. The
-design is implemented on ASAP7 with 64 SRAM macros. The planning figures
-are about 25,000 instances in each bank and 15,000 at the top, about
-215,000 placed instances in all. They stand until the first synthesis
-counts replace them.
+design is implemented on ASAP7 with 64 SRAM macros. A bank synthesizes to
+24,918 cells at 12 merge entries (Merge table size, Second sweep, after the
+third sector buffer), and the top placed 41,138 cells in run top-4, hold
+cells included.
 
 What is seen at the ports and registers is given in Minden-TBC interface.
 This document describes how the design produces it, and derives the sizes
@@ -73,7 +73,7 @@ together with the vertex sectors that those index sectors name. A bank
 takes at most one fetch a cycle, runs it through a ten-stage pipeline that
 never stalls, and sends a hit back nine cycles after it entered. Misses go
 to a merge table that folds every request for one sector onto one fill
-from L2.
+from L2. The bank's sizing parameter MERGE_ENTRIES is 12.
 
 Memories
 ~~~~~~~~
@@ -125,30 +125,35 @@ cycle  stage             work for a fetch
 0      issue             index set address to u_itag
 1      index tag read    tag word out of u_itag, registered
 2      index compare     2-way compare with the valid bits, way select and LRU
-                         update, merge table search on a miss, u_idata address
-                         {way, set}
-3      index data read   256-bit index sector out of u_idata, registered
-4      entry select      one triangle entry of eight, EMPTY and BAD_SLOT
-                         decided, VA formed from the vertex window, vertex set
-                         address to u_vtag0 and u_vtag1
+                         update, u_idata address {way, set} on a hit
+3      entry select      one triangle entry of eight from the index sector, VA
+                         formed from the vertex window
+4      slot check        EMPTY and BAD_SLOT decided, vertex set address to
+                         u_vtag0 and u_vtag1
 5      vertex tag read   both vertex tag words, registered
-6      vertex compare    4-way compare and way select, LRU update, merge table
-                         search on a miss, address {way[0], set} to the
-                         u_vdata pair of way[1]
-7      vertex data read  512 bits out of one u_vdata pair, registered
-8      slot select       three vertices of ten, response assembled
-9      respond           response on rsp\_, or held in its response pool place
+6      vertex compare    4-way compare and way select, LRU update, address
+                         {way[0], set} to the u_vdata pair of way[1], slots
+                         decoded, merge table search for a miss of either kind
+7      vertex select     three vertices of ten out of the 512-bit pair,
+                         registered; a miss joins, allocates or parks
+8      respond           response loaded into rsp\_ or into its pool place
+9      on rsp\_          response on rsp\_, or held in the pool
 =====  ================  =======================================================
 
 The index compare and the vertex compare are the two tight cycles, since
-each follows a macro read and ends in the next macro's address. The slot
+each follows a macro read and ends in the next macro's address. The vertex
 select is the widest, because vertex 5 straddles the two halves of a pair
-(bits ``[287:240]``) and every slot chooses among ten 48-bit vertices.
+(bits ``[287:240]``) and every slot chooses among ten 48-bit vertices. The
+slots are decoded in cycle 6, so the 512-bit read meets only an AND-OR tree
+on its way to the vertex register.
 
 An EMPTY or BAD_SLOT entry skips the vertex macros and is answered in cycle
-9 with zero vertex fields. An operation that misses at cycle 2 or 6 leaves
-the pipeline there as a waiter or a parked miss (see Misses and the merge
-table) and frees its pool place.
+9 with zero vertex fields. An index miss at cycle 2 reads no more macros
+but stays in the pipeline, so both kinds of miss search the merge table in
+cycle 6. The table therefore sees at most one search, one allocation and
+one waiter write a cycle. In cycle 7 the miss leaves the pipeline as a
+waiter or a parked miss (see Misses and the merge table) and frees its pool
+place.
 
 Issue and request ready
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -157,31 +162,33 @@ The issue register takes, in this order of priority:
 
 1. a fill op, which also keeps empty the issue slot two cycles after its
    own;
-2. a replay of a released waiter;
-3. a retry of a parked miss;
-4. a fetch from req\_.
+2. a replay of a released waiter or a retry of a parked miss;
+3. a fetch from req\_.
 
 The bank's request ready (req_ready, one bit for each traversal port) is a
 register. A ready bit high in cycle c-2 lets the top present a fetch in
 cycle c-1, which is then in the issue register in cycle c. The bank
 therefore plans each issue slot three cycles ahead, in the cycle that
-computes the ready register for it, and gives the first three kinds of
-operation their slots at that point.
+computes the ready register for it, and gives fill ops, replays and retries
+their slots at that point.
 
 Bit p is set for slot c only when all of these hold:
 
 - slot c is not taken by a fill op, a fill op's empty slot, a replay or a
   retry;
 - the response pool has a free place, and port p holds fewer places than
-  its cap;
-- the waiter store has a free place for every fetch in the pipeline and for
-  the one being admitted, and port p's share of the store stays within its
-  cap with that fetch counted;
+  its cap of 12;
+- the waiter store has a free place for every operation that can still
+  miss and for the one being admitted, and port p's share of the store
+  stays within its cap of 18 with that fetch counted;
 - the bank is out of reset and bist_mode is low.
 
-The counts include every operation already planned for an earlier slot. An
-accepted fetch therefore always issues at once, and a fetch that cannot
-issue waits in the top, never inside the bank.
+The counts include every slot already promised. A ready bit promises the
+issue slot two cycles later, and an open slot is counted as if it brought
+a fetch of its port, whether or not the top uses it. A port held by its
+consumer can therefore stop a place or two below its cap of 12. An
+accepted fetch always issues at once, and a fetch that cannot issue waits
+in the top, never inside the bank.
 
 Response pool and grants
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -196,25 +203,30 @@ hit a cycle into one bank uses ten places, within its cap.
 The bank sends at most one response a cycle. The top grants a port at a
 bank two cycles ahead of the response, by the rules of Minden-TBC
 interface, Response grants. In cycle 8 the bank looks at the grants it has
-registered for cycle 9. If the fresh response at the slot select stage
-belongs to a granted port, it goes to rsp\_. Otherwise one waiting pool
-response of a granted port goes, chosen round-robin over the ports, and the
-fresh response is written into its pool place. rsp_pending[p] is set while
-a response of port p waits in the pool.
+registered for cycle 9. If the fresh response in cycle 8 belongs to a
+granted port, it goes to rsp\_. Otherwise one waiting pool response of a
+granted port goes, chosen round-robin over the ports, and the fresh
+response is written into its pool place. rsp_pending[p] is set while a
+response of port p waits in the pool.
 
 The caps keep one stalled port from blocking the others. A port whose
-consumer stops taking responses can fill only 12 pool places, and only
-three quarters of the waiter store, so the bank keeps accepting and
-answering fetches of the other ports, at a lower rate.
+consumer stops taking responses can fill only 12 pool places and 18 of the
+24 waiter places, so the bank keeps accepting and answering fetches of the
+other ports, at a lower rate. Two stalled ports are not covered. Together
+they can hold all 16 pool places of one bank, and that bank then accepts
+no fetch from any port until one of the two consumers takes responses
+again. This is a known weakness of the design.
 
 Misses and the merge table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The merge table has MERGE_ENTRIES entries, the bank's sizing parameter
-(16 planned, 8 to 24 allowed). An entry holds a valid bit, the kind of
-sector, its 27-bit address (IA[29:3] or VA), a generation bit and an issued
-bit. A miss at the index compare or the vertex compare searches every open
-entry of its kind for its address:
+(12, from 8 to 24 allowed). The size is the one whose synthesized cell
+count comes nearest the planned 25,000 (Merge table size). An entry holds
+a valid bit, the kind of sector, its 27-bit address (IA[29:3] or VA), a
+generation bit and an issued bit. In cycle 6 a miss of either kind
+searches every open entry of its kind for its address, and in cycle 7 it
+acts on the registered result:
 
 - an open entry of the current generation with the same address: the miss
   becomes a waiter of that entry;
@@ -224,38 +236,43 @@ entry of its kind for its address:
 
 An entry allocated in one cycle is seen by the search in the next cycle, so
 two misses of one sector in consecutive cycles share one entry. The bank
-sends the fill requests of unissued entries oldest first on miss\_, one at
-a time under its single miss credit, and sets the issued bit of each entry
-it sends. While fill_link_up is low it sends none, and it clears every
-issued bit so that those entries are sent again when the link is back. The
-request carries the entry number and its generation (Minden-TBC interface,
-Fill link request).
+sends the fill requests of unissued entries on miss\_, one at a time under
+its single miss credit, and sets the issued bit of each entry it sends.
+The top returns the credit on miss_credit. While fill_link_up is low the
+bank sends none, and it clears every issued bit so that those entries are
+sent again when the link is back. This is the only case in which a bank
+sends a second fill request for an open entry. The request carries the
+entry number and its generation (Minden-TBC interface, Fill link
+request).
 
 Waiters, replays and parked misses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The waiter store holds 2 x MERGE_ENTRIES places (32 at 16 entries), shared
-by waiters and parked misses. Each port may hold at most three quarters of
-the places (24 at 16 entries). A place holds the port, request tag and
-triangle, the kind, the merge entry, and either IA[29:3] or, for a vertex
-miss, the VA and the three slots. A waiter and a parked miss hold no
-response pool place. The ready rule keeps a free place for every fetch in
-the pipeline, so a miss always finds one and no miss is ever dropped.
+The waiter store holds 2 x MERGE_ENTRIES places (24), shared by waiters and
+parked misses. Each port may hold at most three quarters of them (18). A
+place holds the port, request tag and triangle, the kind, the merge entry,
+and either IA[29:3] or, for a vertex miss, the VA and the three slots. A
+waiter and a parked miss hold no response pool place. The ready rule keeps
+a free place for every operation that can still miss, so a miss always
+finds one and no miss is ever dropped.
 
-An entry releases its waiters when its fill op has passed the compare
-stage. Released waiters replay oldest first, each when its port has a free
-pool place, so a port with a stalled consumer never holds back the replays
-of another port. An index-miss waiter replays as a fetch from the issue
-stage. A vertex-miss waiter replays with its own VA and slots and skips the
-index macros, so its index sector need not still be cached. A replay or a
-retry keeps its place until it has passed its compare stage. If it misses
-again it goes through the merge table again and keeps the place.
+An entry releases its waiters when its fill op has passed cycle 6. Released
+waiters replay in round-robin order, not oldest first, and only a waiter
+whose port has a free pool place is chosen, so a port with a stalled
+consumer never holds back the replays of another port. An index-miss waiter
+replays as a fetch from the issue stage. A vertex-miss waiter replays with
+its own VA and slots and skips the index macros, so its index sector need
+not still be cached. A replay or a retry keeps its waiter place until cycle
+7. If it misses again it goes through the merge table again and keeps the
+place.
 
-When an entry frees and misses are parked, the entry is held for the oldest
-parked miss whose port has a free pool place, which is then retried. A
-retry that misses again takes the held entry. A retry that hits, or that
-finds an entry of its sector opened in the meantime, passes the held entry
-to the next parked miss.
+While an entry is free and misses are parked, one parked miss whose port
+has a free pool place is retried, chosen round-robin like the replays. Only
+one retry is in flight at a time. A retry goes through the merge table
+like any other miss, so it joins an entry of its sector, allocates the
+free entry, or parks again if another miss took the entry first. The
+replays and the retry share the second place in the issue priority, and a
+replay goes first when its port has room.
 
 Invalidate and generations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -291,24 +308,32 @@ only by an entry with the same number, generation, kind and address whose
 sector has not yet arrived. A beat that matches none is dropped. Beat n
 above 0 is taken only when beats 0 to n-1 of the same entry are already
 held. Beat 0 always restarts the assembly, and any other beat out of order
-is dropped. The per-beat valid bits are cleared at allocation, on core
-reset and while fill_link_up is low.
+is dropped. The per-beat valid bits are cleared by a new beat 0, on core
+reset and while fill_link_up is low. An allocation leaves them alone.
 
 A stale beat after a reset can therefore complete nothing. A whole stale
 sector of the right entry and generation has the right data, because the
 data is read-only within a generation. Beats of an old-generation entry are
 checked for order in the same way but not stored.
 
-The fill buffer holds each sector from its first beat until its fill op
-has written the data macro. It has six half-sector places of 256 bits. An
-index sector takes one place at beat 0 and a vertex sector a second one at
-beat 2. The depth follows from the timing. A vertex sector whose last beat
-arrives in cycle x issues its fill op in slot x+3 at the earliest and
-writes u_vdata six cycles after that, and an index sector writes u_idata
-two cycles after its issue. Worked through for every order of index and
-vertex sectors arriving back to back at one beat a cycle, at most six
-places are in use (three vertex sectors in a row). The pipeline model
-checks that the buffer never overflows.
+The fill buffer holds each sector from its beat 0 until its fill op has
+passed cycle 6. It has three sector buffers of 512 bits, each with a valid
+bit for every beat. Beat 0 takes the buffer left assembling by an
+interrupted sector, or else the lowest free one, and each later beat loads
+only its own 128-bit lane.
+
+Beat 0 of a sector is sent to a bank only under the bank's registered
+fill_ready (Minden-TBC interface, Fill handshake). Ready high in cycle t
+admits a beat 0 in cycle t+1, so the bank counts against its free buffers
+every beat 0 that may already be on its way. The top holds a beat 0 at the
+head of the fill FIFO until its bank is ready, and the later beats of the
+sector follow without a handshake. A bank therefore never drops a sector
+for want of a buffer.
+
+Three buffers keep up with the link. In the bank testbench a stream of
+back-to-back vertex sectors took 5.9 cycles a sector with two buffers and
+takes 3.6 with three. The link itself delivers one vertex sector every
+5 core cycles (four beats of 1.25 ns).
 
 Fill ops
 ~~~~~~~~
@@ -330,14 +355,14 @@ cycle  index fill op               vertex fill op
        written in the empty
        slot's cycle 0, u_idata
        written at {way, set}.
-       Waiters released.
 4      nothing                     set address to u_vtag0 and u_vtag1
 5      nothing                     old tag words out
-6      nothing                     Victim way chosen, merged word formed,
-                                   valid bit and LRU set. The vertex tag
+6      Waiters released, sector    Victim way chosen, merged word formed,
+       buffer freed.               valid bit and LRU set. The vertex tag
                                    macro of that way written in the empty
                                    slot's cycle 4, u_vdata pair written at
-                                   {way[0], set}. Waiters released.
+                                   {way[0], set}. Waiters released, sector
+                                   buffer freed.
 =====  ==========================  ==========================================
 
 The victim is the lowest-numbered invalid way of the set, or else the way
@@ -348,8 +373,8 @@ other half as read) costs only a multiplexer after the macro's read data.
 Three operations see the fill op in different ways:
 
 - An operation issued before the fill op compares against the old word. If
-  it misses on the incoming sector it joins the entry, which still has its
-  waiters until the fill op has passed the compare stage.
+  it misses on the incoming sector it joins the entry, which takes
+  waiters until the fill op has passed cycle 6.
 - The operation issued one cycle after the fill op read the old word from
   the macro. Its compare takes the merged word from a forward register
   when the set matches, and it sees the valid and LRU flip-flops already
@@ -373,16 +398,17 @@ Top level
 =================  ===========================================================
 unit               content
 =================  ===========================================================
-port stage         a two-place skid buffer for each request port and an
-                   output stage of six places for each response port, in the
-                   south strip
+port stage         for each request port a port register in the south strip
+                   and a four-place queue in the spine, for each response
+                   port an output register and four places in the south
+                   strip
 request crossbar   fetches to bank IA[2:0], round-robin over the ports that
                    the bank is ready for; configuration packets to the
                    configuration unit
 response crossbar  grant logic for each port, a 9:1 selection (eight banks
                    and the configuration unit) into a spine register, then
                    the output stage
-fill link          a miss queue place for each bank, miss arbiter, request
+fill link          a miss place for each bank, miss arbiter, request
                    FIFO to the fabric side, fill FIFO from it, credits,
                    outstanding-sector count, fill broadcast
 configuration      registers, broadcast to the banks, invalidate sequencing,
@@ -397,30 +423,45 @@ No path runs from a bank flop through the top back into a bank flop.
 Port stage
 ~~~~~~~~~~
 
-A request port's skid buffer gives a registered tpN_req_ready and accepts a
-request a cycle while its head moves on. Its head goes either to the bank
-that the request names or to the configuration unit, so a port whose head
-waits for a busy bank holds its later requests behind it.
+An accepted request is first held in the port register in the south
+strip, next to its pins, and one cycle later written into the port's spine
+queue of four places. tpN_req_ready comes from a register and is set while
+the port holds one of four credits, one for each queue place. A place
+freed in cycle c is offered again in c+2 and its next request reaches the
+queue head in c+4, so four places carry one request a cycle. The queue head
+goes either to the bank that the request names or to the configuration
+unit, so a port whose head waits for a busy bank holds its later requests
+behind it.
 
-A response port's output stage is a FIFO whose head is the output register
-that drives tpN_rsp_valid and tpN_rsp_data. A place is reserved when a
-grant is given for the port and filled when the response arrives. The
-grant loop (grant decision, grant at the bank, response on rsp\_, spine
-register, output register, taken by the consumer, count updated) is six
-cycles, so six places let one port take a response every cycle from one
-bank. tpN_rsp_ready reaches only the output stage and the grant logic,
-never a bank.
+A fetch accepted at the edge that ends cycle c is in the port register in
+c+1, at the queue head in c+2 and on the bank's req\_ in c+3 when the
+bank is ready. It is in the bank's issue register in c+4, and a hit is on
+rsp\_ in c+13, in the spine register in c+14 and on tpN_rsp\_ in c+15, 15
+cycles after the accepting edge.
+
+Each response port has six places: the spine register, the output register
+that drives tpN_rsp_valid and tpN_rsp_data, and four places behind the
+output register. Every response from the spine register is written into a
+place, and the output register loads the next one from a place, or
+straight from the spine register when no place holds one. A place is
+reserved when a grant is given for the port, and a place taken by the
+grant decision of cycle d is free again for the decision of cycle d+6, so
+six places let one port take a response every cycle from one bank.
+tpN_rsp_ready only enables the clock gate of the output register. The
+places and their pointers follow one cycle later, so no counter or gate
+enable waits for the consumer, and tpN_rsp_ready never reaches a bank.
 
 Request crossbar
 ~~~~~~~~~~~~~~~~
 
 Each cycle, for each bank, the crossbar chooses round-robin among the ports
-whose skid head is a fetch for that bank and whose req_ready bit the bank
+whose queue head is a fetch for that bank and whose req_ready bit the bank
 showed in that cycle. The winner is registered into the bank's req\_ inputs
-and taken from its skid buffer. Fetches from two ports to one bank in the
-same cycle are a bank conflict, and the loser waits in its skid buffer. A
-configuration packet at a skid head goes to the configuration unit when
-that unit is free.
+and taken from its spine queue. Fetches from two ports to one bank in the
+same cycle are a bank conflict, and the loser waits in its spine queue. A
+port on hold (see Response crossbar and grants) is passed over for that
+cycle. A configuration packet at a queue head goes to the configuration
+unit when that unit is free.
 
 Response crossbar and grants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -434,19 +475,28 @@ grants, in this order:
 2. round-robin among the banks whose rsp_pending[p] bit is set and the
    configuration unit when it holds a response for the port.
 
-Two ports may grant the same bank in one cycle. The bank then sends one
-response and the other grant is lost. A lost grant, or a grant for a fetch
-that missed, releases its reserved place when no response for the port
-comes from that bank in the expected cycle. The bank's responses land in
-the spine register of their port, which feeds the output stage in the
-south strip one cycle later.
+The grants are given for each pair of bank and port, so a port whose
+consumer has stopped reserves places only in its own output stage and
+never holds back a grant of another port. Two ports may grant the same
+bank in one cycle. The bank then sends one response and the other grant is
+lost. A lost grant, or a grant for a fetch that missed, releases its
+reserved place when no response for the port comes from that bank in the
+expected cycle. The bank's responses land in the spine register of their
+port, which feeds the output stage in the south strip one cycle later.
+
+A port that streams fetches gets a scheduled grant in every cycle, so a
+pending response of that port could be passed over for as long as the
+stream lasts. After 16 cycles in which a pending response loses to
+scheduled grants, the port's spine queue is held for one cycle. No fetch of
+the port is presented in that cycle, which leaves a grant cycle free for
+the pending response eight cycles later.
 
 Fill link
 ~~~~~~~~~
 
-Each bank sends fill requests on miss\_ into its own miss queue place in
-the top, and the top returns the bank's credit on miss_credit when the
-place empties. The miss arbiter takes the queues round-robin and writes
+Each bank sends fill requests on miss\_ into its own miss place in the
+top, and the top returns the bank's credit on miss_credit when the place
+empties. The miss arbiter takes the places round-robin and writes
 the requests into the request FIFO (four places, Gray-coded pointers). It
 fills in the bank field, and for an index sector also IA[2:0], from the
 bank that sent the request. The fabric side sends them on l2_req\_ under
@@ -456,20 +506,32 @@ Fill beats from l2_fill\_ are written by the fabric side into the fill FIFO
 (eight beats), which is exactly the eight fill credits that L2 holds. The
 core side reads one beat a cycle into the fill broadcast register, which
 drives the shared fill\_ fields of every bank and the fill_valid of the
-named bank. The fabric side pulses l2_fill_credit once for each place that
-the core side frees.
+named bank. A beat 0 leaves the FIFO only in a cycle in which its bank's
+fill_ready is high, and it holds the beats behind it until then. The wait
+is short, because fill ops have first priority at a bank's issue and free
+their buffers a fixed number of cycles later. The fabric side pulses
+l2_fill_credit once for each place that the core side frees.
 
 The outstanding-sector count, in the core domain, counts the requests
-written into the request FIFO minus the sectors whose last beat has left
-the fill FIFO. It is cleared only by the core-side copy of the fabric
-reset, so it survives a core reset. At most eight banks of 24 entries can
-be waiting for sectors, 192 in all, so eight bits are enough.
+written into the request FIFO minus the sectors whose last beat has been
+broadcast. It is decremented from the fill broadcast register, one cycle
+after the beat left the FIFO, so that no path runs from the fabric-clocked
+FIFO words into the counter. It is cleared only by the core-side copy of
+the fabric reset, so it survives a core reset. At most eight banks of 12
+entries can be waiting for sectors, 96 in all, within the eight-bit count.
 
-The link is down while the core-side copy of the fabric reset is asserted.
-While it is down the top holds fill_link_up low to every bank, drops every
-miss that arrives and returns its credit at once, and reads nothing from
-the fill FIFO. A bank that sees fill_link_up low marks its issued entries
-unissued, so a miss that the top dropped is sent again once the link is up.
+The link is down while the core-side copy of the fabric reset is asserted,
+during a core reset and the drain after it, and for three cycles more.
+fill_link_up is therefore low for at least four cycles. While the link is
+down the top holds fill_link_up low to every bank, drops every miss in its
+miss places and every miss that arrives, and returns the credit of each on
+miss_credit. Misses are written into the request FIFO only while the link
+is up. A bank that sees fill_link_up low marks its issued entries
+unissued, so a miss that the top dropped is sent again once the link is
+up. The four cycles cover the register stages of miss\_ and fill_link_up
+between bank and top, so a miss sent just before the bank saw the link go
+down still finds it down in the top, and its credit is back in the bank
+before the bank sees the link up.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -509,11 +571,12 @@ BIST controller
 A run goes through these steps:
 
 1. The request ports are closed (tpN_req_ready low on all four).
-2. The controller waits until the skid buffers, the crossbar registers,
-   the spine registers and output stages, the miss queues and the fill link
-   are empty and every bank's bist_idle is high, sampled after the transit
-   depth of the crossbars has passed. Every request accepted before step 1
-   has then been answered and taken.
+2. The controller waits until the port registers and spine queues, the
+   crossbar registers, the grants in flight and output stages, the miss
+   places and the fill link are empty and every bank's bist_idle is high,
+   all of them for eight cycles in a row, which is longer than the transit
+   depth of the crossbars. Every request accepted before step 1 has then
+   been answered and taken.
 3. bist_mode is raised to every bank, and bist_start pulses. The banks
    clear every valid bit and their replacement state, and run March C- on
    their eight macros.
@@ -569,10 +632,20 @@ flops' output is used as the domain's synchronous reset. An assertion near
 a clock edge therefore never changes a synchronous reset input inside its
 setup and hold window. This matters most for the FIFO pointers, which a
 core reset leaves as they are. The core-side copy of the fabric reset is
-built in the same way. In test_mode each reset port drives its domain's
-reset directly. The top pipelines the synchronized core reset to the
-banks' core_rst_n ports. The TAP is the exception to all of this, because
-its flops are cleared directly by trst_n as IEEE 1149.1 intends.
+built in the same way.
+
+In test_mode each reset port drives its domain's reset directly. The
+bypass is built from kit cells, an inverter and an AND-OR cell
+(INVx1_ASAP7_75t_R and AO22x1_ASAP7_75t_R). A synthesized multiplexer kept
+a consensus term that left the raw reset live in func mode, where the case
+analysis on test_mode must cut it, and the crossing check rejected it.
+
+The synchronized core reset reaches each bank and each large unit of the
+top through a reset register of its own, so the reset tree is cut into
+short pieces that leave reset in the same cycle. The fill link has local
+reset stages on both sides, for the core reset and both copies of the
+fabric reset. The TAP is the exception to all of this, because its flops
+are cleared directly by trst_n as IEEE 1149.1 intends.
 
 The fill FIFOs' pointers and the link credits belong to the fabric
 domain's reset, because the L2 stop shares fabric_rst_n. Each domain can
@@ -581,7 +654,7 @@ case, and what the first access after the reset returns, is given in
 Minden-TBC interface, Resets.
 
 A core reset clears the banks (valid bits, merge entries, waiters, pool,
-fill buffer), the port stage, the crossbars, the miss queues, the
+fill buffer), the port stage, the crossbars, the miss places, the
 configuration registers and the BIST controller. It leaves the core sides
 of both FIFOs, their pointers and the outstanding-sector count as they
 are, because L2 may still return sectors requested before the reset. When
@@ -626,8 +699,12 @@ bist     0          0        core_clk, fabric_clk, tck, with bist_mode
 =======  =========  =======  ===============================================
 
 Each mode has its own constraints, and every mode is closed at both
-levels. In bist mode the wrappers' BIST multiplexers select the engine, so
-the paths from the March C- engines to the macros are the ones timed.
+levels. In bist mode the case analysis holds the bank's bist_mode port at
+1. The wrappers' BIST multiplexers are selected by a register inside the
+bank (bist_select), and case analysis does not pass through a register, so
+bist mode times the functional paths into the macros as well as those from
+the March C- engines. It is a superset of what a BIST run uses, never
+optimistic.
 
 Test
 ----
@@ -636,21 +713,30 @@ Scan chains
 ~~~~~~~~~~~
 
 There are 16 top-level chains, from scan_in[k] to scan_out[k]. Chain k
-passes through a share of the top's flops, then through segment k mod 2 of
-bank k/2, and back to scan_out[k]. Each bank has two segments, stitched in
-placement order after the first global placement and equal in length to
-within one flop. The top's shares set the balance, and the chains must be
-equal to within 2%. The fabric-domain flops are spread over at least five
-chains, at their ends.
+enters segment k mod 2 of bank k/2 straight from scan_in[k], then passes
+through a share of the top's core_clk flops in placement order, and ends
+at scan_out[k]. Each bank has two segments of equal length to within one
+flop, about 4,200 to 4,500 flops each at the bank netlists so far, and
+each ends in the bank's own lockup latch. The top's shares set the
+balance, and the chains must be equal to within 2%. In run top-4 every
+chain held 4,731 or 4,732 flops, a spread of 0.02%.
 
-A lockup latch (DLLx1, through tbc_lockup, clocked by the launching
-segment's clock) ends every segment that passes into another partition or
-another clock domain. A chain therefore has one latch where it enters its
-bank and one where it leaves it (on the bank's scan_out, inside the top).
-Where a chain carries fabric-domain flops, they follow that second latch.
-The FIFO pointer synchronizers are scanned and stitched as one ordered
-segment, and no chain ends on a synchronizer's first stage. The reset synchronizers and
-the TAP are not scanned, and the TAP bench covers the TAP.
+The fabric_clk flops sit in the fill link between the four middle banks,
+so they end the chains of those banks, chains 2 to 5 and 10 to 13. On
+these chains a lockup latch (DLLx1, clocked by core_clk) follows the core
+flops, and the fabric_clk flops come after it. Every chain therefore ends
+on a rising-edge flop. Within a chain the flops under one clock gate follow
+one another, which saves hold cells on the scan inputs. Each tbc_sync
+instance is stitched as an ordered pair, first stage then second, so no
+chain ends on a first stage. The reset synchronizers and the TAP are not
+scanned, and the TAP bench covers the TAP.
+
+In func, capture and bist the scan outputs are timed against the clock of
+the chain's last flop, fabric_clk for chains 2 to 5 and 10 to 13 and
+core_clk for the others. scan_in[k] reaches only the first flop of a bank
+segment, which takes its functional input while scan_en is low, so in
+those modes the setup check from scan_in into a bank's scan input is cut
+(Minden-TBC timing constraints).
 
 The flow swaps flops to SDFHx1 after the floorplan. SDFHx1 has only a QN
 output, so every scan flop inverts the data passing through it. A pattern
@@ -670,12 +756,15 @@ notation, with addresses rising (up), falling (down) or in either order
   {any(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); any(r0)}
 
 That is ten operations a word, so a run takes 640 cycles on the 64-word
-data macros, and the 32-word tag macros finish after 320. A macro's fail
+data macros, and the 32-word tag macros finish after 320. Each wrapper
+checks its own reads and reports a mismatch two cycles after the read, so
+the run ends with a short drain before bist_done. A macro's fail
 bit is set on the first read that returns a wrong word and stays set until
-the next bist_start or reset. bist_done is cleared at bist_start and set
-at the end of the run. The run ends by reading zeros, and the valid bits
-stay cleared from bist_start to the end of the run, so every fetch after
-BIST misses.
+the next bist_start or reset. bist_start also clears every index and vertex
+valid bit and the replacement state. bist_done is cleared at bist_start and
+set at the end of the run. The run ends by reading zeros, and the valid
+bits stay cleared from bist_start to the end of the run, so every fetch
+after BIST misses.
 
 While bist_mode is high a bank accepts no request and ignores fill beats.
 The BIST controller makes sure that none are in flight (see BIST
@@ -690,8 +779,8 @@ Bank floorplan
 
 The bank outline is set from the scan-swapped netlist at the chosen
 MERGE_ENTRIES, at 54% utilization of cells and macros, with an aspect of
-about 1.4:1. The derivation is in Sizes. The planning figure is 128 um
-along the spine edge and 179 um deep.
+about 1.4:1. The derivation is in Sizes. In run bank-7 the outline is
+130.5 um along the spine edge and 182.0 um deep.
 
 The following describes a lower-row bank, whose spine edge is north. A
 band of about 20 um along the spine edge holds the port registers, the
@@ -704,19 +793,20 @@ logic column between them, and every macro keeps a 2 um halo:
   next to the band, then u_vdata1 facing u_vdata0, and u_vdata3 facing
   u_vdata2.
 
-Each 512-bit read thus converges on the slot select from the two halves of
+Each 512-bit read thus converges on the vertex select from the two halves of
 a pair. The merge table, the fill buffer and the BIST engine sit in the
 logic column near the band.
 
 Across the bank, the walls take 2 x 33.25 = 66.5 um and four halo edges
-8 um, which leaves a logic column of about 53 um in 128 um. Down a wall,
+8 um, which leaves a logic column of about 56 um in 130.5 um. Down a wall,
 three 46.8 um macros take 140.4 um under the 20 um band, and four halo
-edges 8 um, which leaves about 10 um to spare in 179 um. The three tag
+edges 8 um, which leaves about 13.6 um to spare in 182.0 um. The three tag
 macros stack to 3 x 11.2 + 2 x 2 = 37.6 um, within the depth of u_idata.
 
-The bank has 476 signal pins, all on the spine edge on M5, in the
-crossbar's bit order. At one pin every four M5 tracks (0.192 um) they take
-about 91 um of the 128 um edge. The bank routes on M1 to M6.
+The bank has 477 signal pins, all on the spine edge on M5, in the
+crossbar's bit order, with fill_ready right after fill_link_up. At one pin
+every four M5 tracks (0.192 um) they take about 92 um of the 130.5 um
+edge. The bank routes on M1 to M6.
 
 Top floorplan
 ~~~~~~~~~~~~~
@@ -765,6 +855,11 @@ clock-to-output delay, the pin buffer and the wire, less whatever the
 register's own clock lags the mean. The insertion budgets above keep that
 lag small by keeping the south strip's branches short.
 
+Run top-4 does not meet the 350 ps target. Its top registers arrive 453
+to 494 ps after the core_clk pin (mean 477 ps). The pin with its driving
+cell and the 188 um crossing of the lower bank row, where no row can hold
+a repeater, take about 140 ps before the tree's first branch.
+
 A response could not cross from a bank to the south edge in one cycle and
 still meet that window, so the response crossbar has its spine register.
 The top's tree balances the spine registers to the banks' pin latency plus
@@ -783,7 +878,11 @@ hold uncertainty                 8 ps
 traversal ports (tp\*)           inputs 400 ps, outputs 450 ps, in func,
                                  capture and bist
 L2 link (l2\_\*)                 625 ps in and out, against fabric_clk
-scan ports (scan\_\*)            50% of scan_clk, in shift
+scan ports (scan\_\*)            50% of scan_clk, in shift; in func,
+                                 capture and bist 500 ps against core_clk,
+                                 and 625 ps against fabric_clk for
+                                 scan_out of chains 2 to 5 and 10 to 13
+
 TAP ports                        50% of tck, tdo against its falling edge
 crossings                        set_max_delay 1.0 ns, no hold check
 bank ports                       set in the bank's constraints, with every
@@ -826,8 +925,8 @@ A bank's macros take 5 x 33.25 x 46.8 + 3 x 6.08 x 11.2 = 7,780.5 + 204.3
 Flops
 ~~~~~
 
-The bank's flop count follows from the field widths above. These are
-planning figures at MERGE_ENTRIES = 16, until the first synthesis.
+The bank's flop count follows from the field widths above. The table gives
+that estimate at MERGE_ENTRIES = 12.
 
 ===================  ==============================================  ======
 unit                 content                                         flops
@@ -836,42 +935,45 @@ tag state            valid bits 64 + 128, replacement 32 + 96           320
 port inputs          req\_ 46, fill\_ 168, grants, configuration,       230
                      BIST, credit, link
 pipeline             cycles 0 to 8, forward words                       720
-merge table          16 entries x 31 bits                               496
-waiter store         32 places x 65 bits, age order                   2,240
+merge table          12 entries x 31 bits                               372
+waiter store         24 places x 55 bits, flags                       1,440
 response pool        16 places x 166 bits                             2,660
-fill buffer          6 places x 256 bits, sector state                1,580
-port outputs         rsp\_ 166, miss\_ 38, ready and status 22          226
+fill buffer          3 sector buffers x 512 bits, beat valid bits,    1,580
+                     sector state
+port outputs         rsp\_ 166, miss\_ 38, ready and status 23          227
 BIST engine          address, element, state                             40
-total                                                                 8,510
+total                                                                 7,589
 ===================  ==============================================  ======
 
-Each merge entry adds 31 bits of table and two waiter places, about 160
-flops, so the count is about 7,200 at 8 entries and 9,800 at 24.
+Synthesis gives 8,659 registers at 12 entries (Merge table size, Second
+sweep, after the third sector buffer), about 14% above the estimate. Each
+merge entry adds about 180 registers and 580 cells, mostly its address
+comparators and two waiter places.
 
-The top's count is about 8,100 at the same stage. Most of it is the output
-stages (4 x 6 x 164), the fill FIFO (8 x 170), the skid buffers, the miss
-queues and the spine registers. About 1,450 of the top's flops are in the
-fabric domain, mostly the fill FIFO, whose storage is written by the
-fabric side.
+The top has 8,137 scanned flops in run top-4.
+Most of them are in the output stages (4 ports x 6 places), the fill FIFO
+(8 x 170), the port registers and spine queues (4 x 5 x 48), and the miss
+places. 1,438 of them are in the fabric domain, mostly the fill FIFO,
+whose storage is written by the fabric side.
 
 Bank outline
 ~~~~~~~~~~~~
 
-At about 8,500 flops as SDFHx1 (1.35 x 0.27 = 0.3645 um2 each) and about
-16,500 other instances at an average of 0.08 um2, the bank's cells take
-about 3,100 + 1,300 = 4,400 um2. With the macros at 54% utilization the
-outline is (7,985 + 4,400) / 0.54, about 23,000 um2, which at 1.4:1 is
-about 128 x 179 um (22,900 um2). The five 64x256 macros alone take 34% of
-it. This outline is a planning figure until the scan-swapped netlist sets
+In run bank-7 the 8,659 flops as SDFHx1 and the other cells take
+4,848 um2. At 54% utilization with the macros, cells and macros need
+(7,985 + 4,848) / 0.54, about 23,760 um2. The outline of that run is
+130.5 x 182.0 um (23,742 um2, aspect 1.395), which puts the utilization at
+54.05%. The five 64x256 macros alone take 33% of
 it.
 
 Scan
 ~~~~
 
-With the bank and top counts above, the scanned flops number about
-8 x 8,510 + 8,000 = 76,000, or about 4,750 a chain. Each bank segment holds
-about 4,250 and the top's share about 500 on average. A 2% balance is then
-about 95 flops, and one load shifts in about 48 us at 100 MHz.
+With 8,659 flops in each bank and 8,137 at the top, the chains hold about
+8 x 8,659 + 8,137 = 77,400 flops, or about 4,840 a chain. Each bank
+segment holds about 4,330 and the top's share about 510 on average. A 2%
+balance is then about 97 flops, and one load shifts in about 48 us at
+100 MHz.
 
 Verification
 ------------
@@ -888,8 +990,10 @@ smallest size at which requests collide:
   only the stalls and forwards given here.
 
 They check ownership, data, order and deadlock, and each counterexample
-becomes a bench test. The bank bench measures FIGURE hit_latency_max_cycles
-over hits mixed with misses, fills and replays, and the top bench's
-workload run sends four hits a cycle to four different banks and prints
-FIGURE hit_triangles_per_cycle. The review findings and the runs that
-cover them are listed in Minden-TBC design review.
+becomes a bench test. ``make model`` runs both. The bank bench measures
+FIGURE hit_latency_max_cycles over hits mixed with misses, fills and
+replays (9 against the limit of 11), and the top bench's workload run
+sends four hits a cycle, first with each port on its own bank and then
+rotating over the banks, and prints FIGURE hit_triangles_per_cycle
+(4.000). The review findings and the runs that cover them are listed in
+Minden-TBC design review.
