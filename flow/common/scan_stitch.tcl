@@ -490,4 +490,7 @@ if { [scan_env SCAN_BLOCK_DEF] eq "" } {
   }
 }
 
+# supplies of the new latches and buffers
+global_connect
+
 source $::env(FLOW_COMMON_DIR)/scan_def.tcl
