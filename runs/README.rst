@@ -1,16 +1,17 @@
 Runs
-=============  =====  =============  ========  ========  =============  ================  ===  ===============  =======================================================================================
+====
+
+One row for each run that reached a stage worth keeping. WNS and TNS are
+setup at the slow corner, hold WNS at the fast corner, both from the
+flow's own report of the stage named. Overflow is that of global routing
+after its last repair, in tracks over the router's adjusted capacity, and
+DRC counts the detailed router's violations. Cell area leaves out taps and
+fill. Runs marked stand-in used the stand-in bank views and are estimates.
+The record of each run is named in the notes.
 
 =============  =====  =============  ========  ========  =============  ================  ===  ===============  =======================================================================================
-One row for e  h run  hat reached a  tage wor  keeping   WNS and TNS a
-setup at the   ow co  er, hold WNS   at the    st corne  both from th
-flow's own re  rt of  he stage name  Overflo   is that   global routi
-after its las  repai  in tracks ov   the rou   r's adju  ed capacity,   d
-DRC counts th  detai  d router's vi  ations.   ll area   aves out taps  nd
-fill. Runs ma  ed st  d-in used the  tand-in   nk views  nd are estima  s.
-The record of  ach r  is named in    e notes.
-
 run            level  stage reached  WNS (ps)  TNS (ps)  hold WNS (ps)  overflow          DRC  cell area (um2)  notes
+=============  =====  =============  ========  ========  =============  ================  ===  ===============  =======================================================================================
 bank-1         bank   clock tree     31.9      0.0       10.0           -                 -    5,368            RVT tree, 142 to 360 ps of latency (bank_layout_1.rst)
 bank-2         bank   global route   28.0      0.0       10.5           17 on 17 edges    -    5,403            SLVT tree, a buffer for each SRAM (bank_layout_2.rst)
 bank-3         bank   clock tree     24.0      -         9.8            -                 -    -                leaf slew 50 ps, dropped (bank_layout_3.rst)
@@ -18,6 +19,7 @@ bank-4         bank   GDS            41.8      0.0       4.1            23 on 23
 bank-5         bank   global route   33.2      -         10.1           18 tracks         -    -                no BUFx4f or BUFx6f in the tree, dropped (bank_layout_5.rst)
 bank-6         bank   GDS            42.7      0.0       6.8            16 on 16 edges    0    5,419            final flow, whole sign-off (bank_layout_6.rst)
 bank-7         bank   GDS            31.3      0.0       6.3            59 on 53 edges    0    5,392            changed RTL with fill_ready, whole sign-off (bank_layout_7.rst)
+bank-8         bank   GDS            24.3      0.0       3.3            59 on 38 edges    0    5,404            macro grid over the tag SRAMs; IR drop 0.43%; whole sign-off (bank_layout_8.rst)
 top-standin-1  top    global route   -119.5    -587.7    10.0           611 on 607 edges  -    6,480.5          stand-in views; scan ports miss; 13.3% hold cells (top_layout.rst)
 top-standin-2  top    global route   29.7      0.0       10.0           458 on 458 edges  -    6,881.3          bank latency in the stand-in's arcs; 18.8% hold cells (top_layout.rst)
 top-standin-3  top    global route   31.6      0.0       10.1           84 on 82 edges    -    6,295.4          HB delay cells for hold; adjustment 0.15 (top_layout.rst)
@@ -26,4 +28,5 @@ top-1          top    GDS            41.3      0.0       8.4            4 on 4 e
 top-2          top    GDS            0.3       0.0       8.0            7 on 7 edges      0    6,658.0          later bank views and top RTL; 12.5% hold cells; sign-off groups (top_layout.rst)
 top-3          top    GDS            11.6      0.0       10.1           6 on 6 edges      0    6,339.6          chains stitched gate by gate; 7.9% hold cells (top_layout.rst)
 top-4          top    GDS            -13.2     -17.5     10.6           20 on 20 edges    0    6,194.4          fabric_clk tree delayed to core_clk; 3.4% hold cells; sign-off groups (top_signoff.rst)
+top-5          top    GDS            50.5      0.0       5.1            4 on 4 edges      0    6,219.6          bank-8 views, current RTL; 4.6% hold cells; sign-off groups (top_layout_5.rst)
 =============  =====  =============  ========  ========  =============  ================  ===  ===============  =======================================================================================

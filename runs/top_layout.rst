@@ -17,7 +17,8 @@ in a build folder of their own. Top-4 was then run again in the main build
 folder from the same netlist and gave the same final netlist, which the
 sign-off read (top_signoff.rst). A later top RTL adds a bank port
 (fill_ready) that the bank's views do not have yet, so it could not be
-synthesized against them.
+synthesized against them. Top-5 is built on views that have it
+(top_layout_5.rst).
 
 Global-route overflow and hold cells
 ------------------------------------

@@ -31,6 +31,8 @@ export BANK_M6_STRAP_WIDTH   = 0.288
 export BANK_M6_STRAP_SPACING = 0.096
 export BANK_M6_STRAP_PITCH   = 5.4
 export BANK_M6_STRAP_OFFSET  = 0.513
+export BANK_TAG_M5_PITCH     = 1.08
+export BANK_TAG_M5_OFFSET    = 0.3
 export PDN_TCL               = $(BANK_FLOW_DIR)/pdn.tcl
 
 # Scan flop swap

@@ -18,6 +18,17 @@ add_pdn_connect -grid bank -layers {M1 M2}
 add_pdn_connect -grid bank -layers {M2 M5}
 add_pdn_connect -grid bank -layers {M5 M6}
 
+# Tag SRAMs. One is 6.08 um wide, so the 5.4 um M5 pitch leaves it a
+# single strap of each supply, which carried its whole current (IR drop
+# 1.58% on run bank-7). They get M5 pairs every 1.08 um of their own,
+# joined to their M4 pins and to the M6 straps. The grid has no halo:
+# with one, the bank's M5 straps stop short of the rails beside the tags.
+define_pdn_grid -name tags -voltage_domains CORE -macro -cells {fakeram_32x46} -halo {0 0 0 0}
+add_pdn_stripe -grid tags -layer M5 -width $::env(BANK_M5_STRAP_WIDTH) -spacing $::env(BANK_M5_STRAP_SPACING) \
+  -pitch $::env(BANK_TAG_M5_PITCH) -offset $::env(BANK_TAG_M5_OFFSET)
+add_pdn_connect -grid tags -layers {M4 M5}
+add_pdn_connect -grid tags -layers {M5 M6}
+
 # Macros: their supply pins are M4 stripes across the whole macro, which
 # the M5 straps passing over them pick up.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
