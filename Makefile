@@ -22,7 +22,7 @@ TOP_RESULTS_OF  = $(1)/results/asap7/tbc_top/base
 
 .PHONY: model bench bench-bank bench-top ci ci-place ci-flow ci-equiv ci-early early-bank early-top
 .PHONY: check-flow-bank check-faults signoff signoff-build-bank signoff-build-top signoff-bank signoff-top
-.PHONY: signoff-floorplan-bank views clean
+.PHONY: signoff-floorplan-bank views pictures clean
 
 # Murphi models, outside CI
 model:
@@ -240,6 +240,22 @@ views:
 	  mkdir -p $$(dirname $(HANDOFF)/$${pair#*:}) && cp $${pair%%:*} $(HANDOFF)/$${pair#*:} || exit 1; \
 	done
 	@cd $(HANDOFF) && find . -type f | sort
+
+# Pictures of both routed levels for the README (doc/images), drawn from
+# the final DEFs at 0.25 um a pixel for the bank and 0.8 um for the top
+pictures:
+	mkdir -p $(ROOT)/doc/images
+	cd $(BUILD) && QT_QPA_PLATFORM=offscreen \
+	  LEF_FILES="$$(sed -n 's/^\(TECH_LEF\|SC_LEF\|ADDITIONAL_LEFS\): //p' $(BUILD)/synth/tbc_bank/settings.txt)" \
+	  DEF_FILE=$(BUILD)/tbc_bank/results/asap7/tbc_bank/base/6_final.def \
+	  IMAGE_FILE=$(ROOT)/doc/images/tbc_bank.png IMAGE_RESOLUTION=0.25 \
+	  $(VIEW_EXE) -exit -no_splash $(ROOT)/scripts/doc_picture.tcl > $(BUILD)/doc_picture_bank.log 2>&1
+	cd $(BUILD) && QT_QPA_PLATFORM=offscreen \
+	  LEF_FILES="$$(for name in TECH_LEF SC_LEF ADDITIONAL_LEFS; do sed -n "s/^$$name: //p" $(BUILD)/tbc_top/keys/settings.txt; done)" \
+	  DEF_FILE=$(BUILD)/tbc_top/results/asap7/tbc_top/base/6_final.def \
+	  IMAGE_FILE=$(ROOT)/doc/images/tbc_top.png IMAGE_RESOLUTION=0.8 \
+	  $(VIEW_EXE) -exit -no_splash $(ROOT)/scripts/doc_picture.tcl > $(BUILD)/doc_picture_top.log 2>&1
+	test -s $(ROOT)/doc/images/tbc_bank.png && test -s $(ROOT)/doc/images/tbc_top.png
 
 # Everything that make builds, but not the build folder itself, which may
 # be a link
