@@ -75,6 +75,19 @@ set_input_delay {*}$scan_edge -min 0 [get_ports scan_in]
 set_output_delay {*}$scan_edge -max 5000 [get_ports scan_out]
 set_output_delay {*}$scan_edge -min 0 [get_ports scan_out]
 
+# The mode files also time scan_out in functional modes, against the clock
+# of each chain's last flop, with half its period. The same budgets stand
+# here so that repair buffers the wire from the chain's end to the west
+# edge.
+foreach chain {0 1 6 7 8 9 14 15} {
+  set_output_delay {*}$core_edge -max 500 -add_delay [get_ports "scan_out[$chain]"]
+  set_output_delay {*}$core_edge -min 0 -add_delay [get_ports "scan_out[$chain]"]
+}
+foreach chain {2 3 4 5 10 11 12 13} {
+  set_output_delay {*}$fabric_edge -max 625 -add_delay [get_ports "scan_out[$chain]"]
+  set_output_delay {*}$fabric_edge -min 0 -add_delay [get_ports "scan_out[$chain]"]
+}
+
 # test controls
 set_input_delay {*}$scan_edge -max 5000 [get_ports {test_mode scan_en}]
 set_input_delay {*}$scan_edge -min 0 [get_ports {test_mode scan_en}]

@@ -74,10 +74,8 @@ reason = "IEEE 1149.1 TAP reset, which clears the TAP's flops directly as the st
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fill_link.u_request_fifo.wr_gray", "u_fill_link.u_request_fifo.rd_gray",
-        "u_fill_link.u_fill_fifo.wr_gray", "u_fill_link.u_fill_fifo.rd_gray",
-        "u_fill_link.u_request_fifo.wr_bin[2]", "u_fill_link.u_request_fifo.rd_bin[2]",
-        "u_fill_link.u_fill_fifo.wr_bin[3]", "u_fill_link.u_fill_fifo.rd_bin[3]"]
-reason = "FIFO pointers in Gray code, one tbc_sync a bit; the top bit of a Gray pointer equals that of its binary count, and synthesis keeps that bit in the binary register"
+        "u_fill_link.u_fill_fifo.wr_gray", "u_fill_link.u_fill_fifo.rd_gray"]
+reason = "FIFO pointers in Gray code, one tbc_sync a bit"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -96,9 +94,11 @@ to = ["u_tap.dr"]
 reason = "fail bits are taken once at the end of a run and then held; the TAP captures them only behind the synchronized done"
 
 [[crossing]]
-scheme = "static"
-from = ["u_bank*.rsp_data[15]", "u_bank*.miss_data[35]"]
-reason = "constant bank outputs with no timing arc: status bit 2 (a bank never answers ERROR) and the top bit of the merge entry number (12 entries)"
+scheme = "other"
+from = ["scan_in"]
+to = ["u_bank*.scan_in"]
+modes = ["func", "capture", "bist"]
+reason = "scan shift data: with scan_en at 0 the bank's first scan flop takes its functional input, so nothing captures it in these modes; in shift one scan_clk drives every tree"
 
 # structure
 [[allow]]
