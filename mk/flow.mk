@@ -25,8 +25,9 @@ BANK_RESULTS = $(BANK_BUILD)/results/asap7/tbc_bank/base
 BANK_REPORTS = $(BANK_BUILD)/reports/asap7/tbc_bank/base
 BANK_NETLIST = $(BANK_SYNTH_DIR)/tbc_bank.v
 
-# The layout flow, told to take the netlist as it stands
-BANK_ORFS = $(MAKE) --no-print-directory -C $(BANK_BUILD) -f $(FLOW_HOME)/Makefile \
+# The layout flow, told to take the netlist as it stands. Its stages run one
+# at a time even under make -j, because each reads the one before.
+BANK_ORFS = $(MAKE) -j1 --no-print-directory -C $(BANK_BUILD) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(BANK_CONFIG) WORK_HOME=$(BANK_BUILD) OPENROAD_EXE=$(PNR_EXE) \
   VERILOG_FILES="$(BANK_VERILOG)" SDC_FILE=$(BANK_SDC) SYNTH_NETLIST_FILES=$(BANK_NETLIST) \
   -o $(BANK_RESULTS)/1_2_yosys.v -o $(BANK_RESULTS)/1_2_yosys.sdc

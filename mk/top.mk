@@ -23,7 +23,7 @@ BANK_LIB_SLOW ?= $(BANK_VIEWS)/tbc_bank_slow.lib
 BANK_LIB_FAST ?= $(BANK_VIEWS)/tbc_bank_fast.lib
 BANK_SCAN_DEF ?= $(BANK_VIEWS)/3_1_scan.def
 
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_BUILD) OPENROAD_EXE=$(PNR_EXE) \
   TOP_NETLIST=$(TOP_NETLIST) BANK_LEF=$(BANK_LEF) BANK_GDS=$(BANK_GDS) \
   BANK_LIB_SLOW=$(BANK_LIB_SLOW) BANK_LIB_FAST=$(BANK_LIB_FAST) BANK_SCAN_DEF=$(BANK_SCAN_DEF)
