@@ -29,4 +29,5 @@ top-2          top    GDS            0.3       0.0       8.0            7 on 7 e
 top-3          top    GDS            11.6      0.0       10.1           6 on 6 edges      0    6,339.6          chains stitched gate by gate; 7.9% hold cells (top_layout.rst)
 top-4          top    GDS            -13.2     -17.5     10.6           20 on 20 edges    0    6,194.4          fabric_clk tree delayed to core_clk; 3.4% hold cells; sign-off groups (top_signoff.rst)
 top-5          top    GDS            50.5      0.0       5.1            4 on 4 edges      0    6,219.6          bank-8 views, current RTL; 4.6% hold cells; sign-off groups (top_layout_5.rst)
+top-6          top    GDS            74.9      0.0       12.7           6 on 6 edges      0    6,204.2          flow constraints carry the functional scan_out budgets; 3.1% hold cells; sign-off groups (top_layout_6.rst)
 =============  =====  =============  ========  ========  =============  ================  ===  ===============  =======================================================================================
