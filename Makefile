@@ -7,6 +7,8 @@ CI_BUILD := $(BUILD)/ci
 .DEFAULT_GOAL := ci
 
 include $(ROOT)/tools/equiv.mk
+include $(ROOT)/tools/xcheck.mk
+include $(ROOT)/mk/targets.mk
 
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 4
@@ -29,9 +31,9 @@ model:
 	$(MAKE) -C $(ROOT)/model/murphi
 
 # Benches
-# Coverage joins the checks at RTL freeze. The mutants take most of the time
+# Coverage is checked from RTL freeze on. The mutants take most of the time
 # and spread over the cores that they get.
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 BENCH_JOBS   ?= 6
 
 bench: bench-bank bench-top
@@ -174,9 +176,13 @@ ci:
 # failure, so that one run lists all that is left to do.
 TOP_FINISH ?= finish-top gds-top
 
-# Own sign-off scripts, each run from the root. Every one must exist and
-# exit with 0.
-SIGNOFF_SCRIPTS ?= scripts/scan_shift_sim.sh scripts/four_state_sim.sh scripts/flat_timing.sh scripts/check_targets.sh
+# The project's own sign-off checks, each a make target that fails when its
+# check fails, beside a run on a bad input that must fail
+OWN_CHECKS = four-state targets scan-chains
+
+signoff-check-four-state: ; $(SUBMAKE) -k xcheck-bank xcheck-top xcheck-fault
+signoff-check-targets: ; $(SUBMAKE) -k check-targets check-targets-fault
+signoff-check-scan-chains: ; $(TOP_MAKE) -k check-scan-top check-scan-top-fault
 
 signoff-build-bank:
 	$(BANK_MAKE) views-bank
@@ -190,15 +196,14 @@ signoff-bank signoff-top: signoff-%:
 signoff-floorplan-bank:
 	$(BANK_MAKE) check-floorplan-bank BANK_CHECK_DEF=$(call BANK_RESULTS_OF,$(BUILD)/tbc_bank)/6_final.def
 
-SIGNOFF_STEPS = build-bank build-top bank top floorplan-bank $(notdir $(basename $(SIGNOFF_SCRIPTS)))
+SIGNOFF_STEPS = build-bank build-top bank top floorplan-bank $(OWN_CHECKS)
 
 $(eval $(call run_step,signoff,build-bank,$(SUBMAKE) signoff-build-bank))
 $(eval $(call run_step,signoff,build-top,$(SUBMAKE) signoff-build-top,build-bank))
 $(eval $(call run_step,signoff,bank,$(SUBMAKE) signoff-bank,build-top))
 $(eval $(call run_step,signoff,top,$(SUBMAKE) signoff-top,bank))
 $(eval $(call run_step,signoff,floorplan-bank,$(SUBMAKE) signoff-floorplan-bank,top))
-$(foreach script,$(SIGNOFF_SCRIPTS),$(eval $(call run_step,signoff,$(notdir $(basename $(script))), \
-  cd $(ROOT) && test -x $(script) && ./$(script) || { echo "$(script) failed or is missing"; exit 1; },top)))
+$(foreach check,$(OWN_CHECKS),$(eval $(call run_step,signoff,$(check),$(SUBMAKE) signoff-check-$(check),top)))
 
 signoff:
 	@rm -rf $(call STEPS_OF,signoff)
@@ -261,5 +266,5 @@ pictures:
 # be a link
 clean:
 	rm -rf $(CI_BUILD) $(BUILD)/equiv $(BUILD)/handoff \
-	  $(BUILD)/synth $(BUILD)/tbc_bank $(BUILD)/tbc_top $(BUILD)/signoff
+	  $(BUILD)/synth $(BUILD)/tbc_bank $(BUILD)/tbc_top $(BUILD)/signoff $(BUILD)/xcheck $(BUILD)/targets
 	$(MAKE) -C $(ROOT)/model/murphi clean
