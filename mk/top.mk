@@ -125,7 +125,7 @@ TOP_SETTINGS.4_1_cts               = CTS_ARGS CTS_WIRE_LAYER PRE_CTS_TCL POST_CT
   TOP_SDC_FILE HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT \
   STAGE_REPORT_HOLD_BUFFERS BANK_LIB_SLOW BANK_LIB_FAST FABRIC_CLOCK_DELAY_CELL FABRIC_CLOCK_STEP
 TOP_SETTINGS.5_1_grt               = GLOBAL_ROUTE_ARGS FASTROUTE_TCL PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL \
-  HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN SKIP_INCREMENTAL_REPAIR STAGE_REPORT_HOLD_BUFFERS
+  SLEW_MARGIN CAP_MARGIN HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN SKIP_INCREMENTAL_REPAIR STAGE_REPORT_HOLD_BUFFERS
 TOP_SETTINGS.5_2_route             = DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION PRE_DETAIL_ROUTE_TCL \
   POST_DETAIL_ROUTE_TCL
 TOP_SETTINGS.5_3_fillcell          = FILL_CELLS
@@ -278,3 +278,26 @@ endef
 # The bump map is generated, and committed with its generator.
 bumps-top:
 	python3 $(TOP_FLOW)/bumps.py $$(tclsh $(TOP_FLOW)/outline.tcl $(BANK_LEF) die) > $(TOP_FLOW)/bumps.toml
+
+# Scan chains of the top against the test targets: count, balance, lockup
+# latches, ordered synchronizer pairs. The fault target runs the check on a
+# copy of the DEF whose first fabric_clk lockup latch is a high-transparent
+# latch, and passes only when that chain fails.
+TOP_SCAN_CHECK_DEF ?= $(TOP_RESULTS)/6_final.def
+TOP_LEF_FILES = $$(for name in TECH_LEF SC_LEF ADDITIONAL_LEFS; do sed -n "s/^$$name: //p" $(TOP_KEYS)/settings.txt; done)
+
+.PHONY: check-scan-top check-scan-top-fault
+
+check-scan-top:
+	@cd $(TOP_BUILD) && LEF_FILES="$(TOP_LEF_FILES)" DEF_FILE=$(TOP_SCAN_CHECK_DEF) BANK_SCAN_DEF=$(BANK_SCAN_DEF) \
+	  $(VIEW_EXE) -exit -no_splash $(TOP_ROOT)/scripts/check_scan_top.tcl > $(TOP_BUILD)/check_scan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|[0-9]+ passed)' $(TOP_BUILD)/check_scan.log; \
+	  grep -q ' passed, 0 failed' $(TOP_BUILD)/check_scan.log && exit $$status || exit 1
+
+check-scan-top-fault:
+	mkdir -p $(TOP_BUILD)/fault
+	sed -E 's/(scan_lockup_2_fabric_clk) DLLx[0-9]+_ASAP7_75t_R/\1 DHLx1_ASAP7_75t_R/' $(TOP_SCAN_CHECK_DEF) > $(TOP_BUILD)/fault/scan_lockup.def
+	grep -q 'scan_lockup_2_fabric_clk DHLx1' $(TOP_BUILD)/fault/scan_lockup.def
+	! $(MAKE) --no-print-directory -f $(TOP_ROOT)/mk/top.mk check-scan-top TOP_SCAN_CHECK_DEF=$(TOP_BUILD)/fault/scan_lockup.def \
+	  > $(TOP_BUILD)/fault/check_scan.log 2>&1
+	grep -E '^FAIL chain 2:' $(TOP_BUILD)/fault/check_scan.log

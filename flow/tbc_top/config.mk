@@ -112,8 +112,11 @@ export SCAN_ENABLE_BUFFER    = BUFx4f_ASAP7_75t_R
 export SCAN_ENABLE_FANOUT    = 24
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place_post.tcl
 
-# repair after placement
+# Repair after placement, and again after global routing. The slew margin
+# keeps long channel wires clear of the Liberty limit once they are routed
+# and extracted, which the estimates before routing understate.
 export TNS_END_PERCENT = 100
+export SLEW_MARGIN     = 15
 
 # detailed placement, and the report of the placed top
 export PRE_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/strip_side.tcl

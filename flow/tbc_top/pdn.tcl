@@ -31,10 +31,12 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offs
 # M7 over the whole core, crossing the banks' M6 supply pins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
 
-# M8 and M9 mesh, VDD and VSS straps alternating every 6.25 um, with a pair
-# of M9 straps under every column of bumps
-set mesh_pitch 12.5
-set mesh_width 1.6
+# M8 and M9 mesh at the layers' widest strap, VDD and VSS alternating every
+# 3.125 um, so that each bump's pad lies over two straps of its net. The
+# thin straps of a first grid (1.6 um every 12.5 um) lost most of the top's
+# drop in spreading from the bumps.
+set mesh_pitch 6.25
+set mesh_width 2.0
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 # offsets count to the centre of the first strap
 set m9_offset [expr {fmod($first_vdd_x - [lindex $core_box 0], $mesh_pitch)}]
@@ -48,7 +50,7 @@ add_pdn_connect -grid top -layers {M5 M6}
 # The stock via arrays break the cut spacing rules above M6.
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.4
 
 # banks: the M7 straps drop onto their M6 supply pins
 define_pdn_grid -name bank -macro -cells {tbc_bank} -voltage_domains CORE -halo 2.0
