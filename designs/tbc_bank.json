@@ -21,7 +21,10 @@
       "+test=core_reset",
       "+test=link_down",
       "+test=window",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=replacement",
+      "+test=fill_order",
+      "+test=caps"
     ]
   },
   "spec": "doc/spec.rst",

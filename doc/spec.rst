@@ -330,10 +330,11 @@ head of the fill FIFO until its bank is ready, and the later beats of the
 sector follow without a handshake. A bank therefore never drops a sector
 for want of a buffer.
 
-Three buffers keep up with the link. In the bank testbench a stream of
-back-to-back vertex sectors took 5.9 cycles a sector with two buffers and
-takes 3.6 with three. The link itself delivers one vertex sector every
-5 core cycles (four beats of 1.25 ns).
+Three buffers keep up with the link. In the bank testbench (run
+fill_order) a stream of back-to-back vertex sectors is taken at 4.55 core
+cycles a sector, from one beat 0 to the next, and the run requires 5.0 or
+less. The link itself delivers one vertex sector every 5 core cycles (four
+beats of 1.25 ns).
 
 Fill ops
 ~~~~~~~~

@@ -188,6 +188,7 @@ module tbc_bank_tb;
   bit      active_on;
   int      active_beat;
   beat_t   stale_beats[$];
+  beat_t   scripted_beats[$];
   sector_t dropped[$];
   longint  credit_returns[$];
   int      bank_credits;
@@ -201,6 +202,11 @@ module tbc_bank_tb;
   bit [36:0] last_sent[int];
   int      allocations;
   int      beats_sent;
+  int      fill_requests[bit [30:0]];
+  bit      recording_starts;
+  longint  sector_starts[$];
+  longint  sector_end_cycle;
+  sector_t sector_end;
 
   // grants
   int       most_places[4];
@@ -257,6 +263,7 @@ module tbc_bank_tb;
   bit       fill_pause;
   int       pause_after_beats;
   int       eager_port;
+  int       eager_rate;
   bit       link_knob;
   bit [6:0] window_knob;
   bit       inval_request;
@@ -532,6 +539,8 @@ module tbc_bank_tb;
     misses_received++;
     if (sector.kind) vertex_misses++;
     if (counting_warm) warm_sectors[{sector.kind, sector.addr}] = 1;
+    if (fill_requests.exists({sector.kind, sector.addr})) fill_requests[{sector.kind, sector.addr}]++;
+    else fill_requests[{sector.kind, sector.addr}] = 1;
     last_progress = cycle;
 
     if (bank_credits == 0) fail("miss sent without a credit");
@@ -610,6 +619,14 @@ module tbc_bank_tb;
     end
     if (!link_knob || bist_mode_knob || fill_pause) return;
 
+    // scripted beats as given, beat 0 under ready
+    if (scripted_beats.size() > 0 && !active_on) begin
+      if (scripted_beats[0].beat == 2'd0 && !fill_ready_before) return;
+      drive_beat(scripted_beats[0].sector, scripted_beats[0].beat);
+      void'(scripted_beats.pop_front());
+      return;
+    end
+
     // beat 0 only on a ready bank, the rest of the sector whenever it comes
     if (!active_on) begin
       if (!fill_ready_before) return;
@@ -621,6 +638,7 @@ module tbc_bank_tb;
       l2_pending.delete(pick);
       active_on = 1;
       active_beat = 0;
+      if (recording_starts) sector_starts.push_back(cycle);
     end
 
     if (active_beat > 0 && rng.percent(gap_rate)) return;
@@ -633,6 +651,8 @@ module tbc_bank_tb;
     end
     if (active_beat == beats) begin
       active_on = 0;
+      sector_end_cycle = cycle;
+      sector_end = active;
       complete_sector(active);
       last_progress = cycle;
     end
@@ -772,7 +792,8 @@ module tbc_bank_tb;
       return;
     end
     if (!traffic_on) return;
-    if (eager_port >= 0 && ready_before[eager_port]) begin
+    // A full eager rate takes no draw, so the other tests keep their sequences.
+    if (eager_port >= 0 && ready_before[eager_port] && (eager_rate >= 100 || rng.percent(eager_rate))) begin
       port = 2'(eager_port);
       ia = pick_address(port);
       triangle = 3'(rng.below(8));
@@ -939,7 +960,8 @@ module tbc_bank_tb;
       void'(idle_ends.pop_front());
     end
     if (outstanding.size() > 0 || l2_pending.size() > 0 || active_on || miss_valid || credit_returns.size() > 0
-        || directed.size() > 0 || bist_mode_knob || bist_running || stale_beats.size() > 0)
+        || directed.size() > 0 || bist_mode_knob || bist_running || stale_beats.size() > 0
+        || scripted_beats.size() > 0)
       quiet_since = cycle;
     if (cycle >= quiet_since + 12 && !bist_idle) fail("bist_idle low in a quiet bank");
     if (cycle >= quiet_since + 12 && cycle >= reset_ended + 4 && req_ready !== 4'hF)
@@ -1074,7 +1096,7 @@ module tbc_bank_tb;
     longint start;
     start = cycle;
     while (outstanding.size() > 0 || directed.size() > 0 || l2_pending.size() > 0 || active_on
-           || stale_beats.size() > 0) begin
+           || stale_beats.size() > 0 || scripted_beats.size() > 0) begin
       if (cycle - start > limit) begin
         fail($sformatf("not quiet after %0d cycles: %0d outstanding, %0d sectors", limit, outstanding.size(),
                        l2_pending.size()));
@@ -1164,6 +1186,7 @@ module tbc_bank_tb;
     fill_pause = 0;
     pause_after_beats = 0;
     eager_port = -1;
+    eager_rate = 100;
     link_knob = 1;
     inval_request = 0;
     bist_mode_knob = 0;
@@ -1648,6 +1671,456 @@ module tbc_bank_tb;
     warm_up();
   endtask
 
+  // Directed helpers
+  function automatic int requests_for(bit kind, bit [29:0] address);
+    if (fill_requests.exists({kind, address})) return fill_requests[{kind, address}];
+    return 0;
+  endfunction
+
+  function automatic bit [29:0] index_request(bit [29:0] ia);
+    return {ia[29:3], 3'd0};
+  endfunction
+
+  function automatic int outstanding_on(int port);
+    int count;
+    count = 0;
+    foreach (outstanding[key]) if (outstanding[key].port == port) count++;
+    return count;
+  endfunction
+
+  // An index sector of the miss region with a triangle that needs no vertex
+  // sector, so that the fetch ends with the index fill
+  function automatic void index_only(int tag, bit [4:0] set, output bit [29:0] ia, output bit [2:0] triangle,
+                                     output bit found);
+    found = 0;
+    ia = index_address(22'(tag), set, BANK);
+    for (int t = 0; t < 8 && !found; t++)
+      if (entry_status(index_entry(index_sector(seed, ia, index_version(ia)), 3'(t))) != STATUS_HIT) begin
+        triangle = 3'(t);
+        found = 1;
+      end
+  endfunction
+
+  function automatic bit take_pending(bit kind, bit [29:0] address, output sector_t sector);
+    foreach (l2_pending[i])
+      if (l2_pending[i].kind == kind && l2_pending[i].addr == address) begin
+        sector = l2_pending[i];
+        l2_pending.delete(i);
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  function automatic void script_beat(sector_t sector, bit [1:0] beat);
+    beat_t item;
+    item.beat = beat;
+    item.sector = sector;
+    scripted_beats.push_back(item);
+  endfunction
+
+  task automatic wait_script(int limit);
+    longint start;
+    start = cycle;
+    while (scripted_beats.size() > 0) begin
+      if (cycle - start > limit) begin
+        fail("scripted beats not sent");
+        finish();
+      end
+      cycles(1);
+    end
+  endtask
+
+  // Vertex replacement as the specification defines it. Bit 0 names the
+  // pair to replace from, bit 1 the way within ways 0 and 1, bit 2 the way
+  // within ways 2 and 3.
+  bit [26:0] lru_va[32][4];
+  bit [3:0]  lru_valid[32];
+  bit [2:0]  lru_bits[32];
+
+  function automatic void lru_touch(bit [4:0] set, bit [1:0] way);
+    lru_bits[set][0] = !way[1];
+    if (way[1]) lru_bits[set][2] = !way[0];
+    else lru_bits[set][1] = !way[0];
+  endfunction
+
+  // true on a hit
+  function automatic bit lru_access(bit [26:0] va);
+    bit [4:0] set;
+    bit [1:0] way;
+    set = va[4:0];
+    for (int w = 0; w < 4; w++)
+      if (lru_valid[set][w] && lru_va[set][w] == va) begin
+        lru_touch(set, 2'(w));
+        return 1;
+      end
+    if (!lru_valid[set][0]) way = 2'd0;
+    else if (!lru_valid[set][1]) way = 2'd1;
+    else if (!lru_valid[set][2]) way = 2'd2;
+    else if (!lru_valid[set][3]) way = 2'd3;
+    else way = lru_bits[set][0] ? {1'b1, lru_bits[set][2]} : {1'b0, lru_bits[set][1]};
+    lru_valid[set][way] = 1'b1;
+    lru_va[set][way] = va;
+    lru_touch(set, way);
+    return 0;
+  endfunction
+
+  // Replacement order: five vertex sectors in each vertex set, fetched one
+  // at a time from a cleared bank. A fetch misses exactly when the tree LRU
+  // has evicted its sector, which shows as a fill request. Sets 0 to 15 get
+  // their five tags from one warm entry under five vertex windows.
+  bit [29:0] source_ia[32][5];
+  bit [2:0]  source_tri[32][5];
+  bit [26:0] source_va[32][5];
+
+  task automatic replacement_fetch(int set, int sector, int port);
+    bit    hit;
+    int    requests_before;
+    string expected;
+    if (window_knob != source_va[set][sector][26:20]) begin
+      window_knob = source_va[set][sector][26:20];
+      cycles(20);
+    end
+    hit = lru_access(source_va[set][sector]);
+    requests_before = requests_for(1'b1, {3'd0, source_va[set][sector]});
+    queue_fetch(2'(port), source_ia[set][sector], source_tri[set][sector]);
+    wait_quiet(3000);
+    expected = hit ? "hit" : "miss";
+    if (requests_for(1'b1, {3'd0, source_va[set][sector]}) - requests_before != (hit ? 0 : 1))
+      fail($sformatf("vertex sector %h in set %0d: %s expected, %0d fill requests", source_va[set][sector], set,
+                     expected, requests_for(1'b1, {3'd0, source_va[set][sector]}) - requests_before));
+  endtask
+
+  task automatic test_replacement();
+    int found[32];
+    int port;
+
+    for (int s = 0; s < 32; s++) begin
+      found[s] = 0;
+      lru_valid[s] = '0;
+      lru_bits[s] = '0;
+    end
+    for (int tag = 2000; tag < 2400; tag++)
+      for (int iset = 16; iset < 32; iset++) begin
+        bit [29:0] ia;
+        ia = index_address(22'(tag), 5'(iset), BANK);
+        for (int t = 0; t < 8; t++) begin
+          bit [31:0] entry;
+          bit [26:0] va;
+          bit        fresh;
+          entry = index_entry(index_sector(seed, ia, index_version(ia)), 3'(t));
+          if (entry_status(entry) != STATUS_HIT) continue;
+          va = vertex_address(entry, window_knob);
+          if (found[va[4:0]] >= 5) continue;
+          fresh = 1;
+          for (int i = 0; i < found[va[4:0]]; i++) if (source_va[va[4:0]][i] == va) fresh = 0;
+          if (!fresh) continue;
+          source_ia[va[4:0]][found[va[4:0]]] = ia;
+          source_tri[va[4:0]][found[va[4:0]]] = 3'(t);
+          source_va[va[4:0]][found[va[4:0]]] = va;
+          found[va[4:0]]++;
+        end
+      end
+    for (int t = 0; t < 128; t++) begin
+      bit [29:0] ia;
+      bit [31:0] entry;
+      bit [26:0] va;
+      ia = index_address(22'd0, 5'(t / 8), BANK);
+      entry = index_entry(index_sector(seed, ia, index_version(ia)), 3'(t % 8));
+      va = vertex_address(entry, 7'd0);
+      if (entry_status(entry) != STATUS_HIT || found[va[4:0]] > 0) continue;
+      for (int window = 0; window < 5; window++) begin
+        source_ia[va[4:0]][window] = ia;
+        source_tri[va[4:0]][window] = 3'(t % 8);
+        source_va[va[4:0]][window] = vertex_address(entry, 7'(window));
+      end
+      found[va[4:0]] = 5;
+    end
+    for (int s = 0; s < 32; s++)
+      if (found[s] < 5) fail($sformatf("only %0d vertex sectors found for set %0d", found[s], s));
+
+    fill_latency_min = 2;
+    fill_latency_max = 12;
+    port = 0;
+
+    // sectors 0 to 3 fill ways 0 to 3
+    for (int sector = 0; sector < 4; sector++)
+      for (int s = 0; s < 32; s++) begin
+        replacement_fetch(s, sector, port);
+        port = (port + 1) % 4;
+      end
+
+    // hits on ways 0 and 1 turn the tree to ways 2 and 3
+    for (int s = 0; s < 32; s++) begin
+      replacement_fetch(s, 0, port);
+      replacement_fetch(s, 1, port);
+      port = (port + 1) % 4;
+    end
+
+    // sector 4 replaces way 2, and then the evicted sector comes back
+    for (int s = 0; s < 32; s++) begin
+      replacement_fetch(s, 4, port);
+      port = (port + 1) % 4;
+    end
+    for (int s = 0; s < 32; s++)
+      for (int sector = 0; sector < 4; sector++) begin
+        replacement_fetch(s, (sector + 2) % 4, port);
+        port = (port + 1) % 4;
+      end
+    window_knob = 7'd0;
+    cycles(20);
+  endtask
+
+  // Fill assembly order, the link rate and short resets behind fill ops
+  task automatic test_fill_order();
+    bit [29:0] ia;
+    bit [2:0]  triangle;
+    bit [26:0] va;
+    bit        found;
+    sector_t   sector;
+    sector_t   spoiled;
+    int        first;
+    int        fetches;
+    bit        used[bit [26:0]];
+    real       interval;
+
+    // A core reset at each distance behind the last beat of an index
+    // sector: the fetch after it must miss, whether the sector's fill op
+    // was before, in or past its compare stage. Two cycles is the shortest
+    // reset that the top's synchronizer and reset register give a bank.
+    fill_latency_min = 2;
+    fill_latency_max = 6;
+    for (int offset = 0; offset < 14; offset++) begin
+      int requests_before;
+      found = 0;
+      for (int tag = 2600 + 20 * offset; !found; tag++) index_only(tag, 5'(16 + offset), ia, triangle, found);
+      sector_end_cycle = -1;
+      queue_fetch(2'(offset % 4), ia, triangle);
+      for (int i = 0; i < 1000 && !(sector_end_cycle >= 0 && sector_end.kind == 1'b0
+                                    && sector_end.addr == index_request(ia)); i++)
+        cycles(1);
+      if (sector_end_cycle < 0) fail($sformatf("index sector %h not sent", ia));
+      cycles(offset);
+      reset_bank(2);
+      requests_before = requests_for(1'b0, index_request(ia));
+      queue_fetch(2'(offset % 4), ia, triangle);
+      wait_quiet(2000);
+      if (requests_for(1'b0, index_request(ia)) == requests_before)
+        fail($sformatf("index sector %h hit after a core reset %0d cycles behind its last beat", ia, offset));
+    end
+
+    warm_up();
+
+    // A vertex sector whose beats 2 and 3 come before beat 1, then an
+    // interrupted copy, then the whole sector. Only the last may complete
+    // the entry. Beats 2 and 3 carry spoiled data, so a buffer that took
+    // them would answer wrongly even if the entry waited.
+    window_knob = 7'd12;
+    cycles(20);
+    found = 0;
+    for (int set = 0; set < 16 && !found; set++)
+      for (int t = 0; t < 8 && !found; t++) begin
+        bit [31:0] entry;
+        ia = index_address(22'd0, 5'(set), BANK);
+        entry = index_entry(index_sector(seed, ia, index_version(ia)), 3'(t));
+        if (entry_status(entry) != STATUS_HIT) continue;
+        triangle = 3'(t);
+        va = vertex_address(entry, window_knob);
+        found = 1;
+      end
+    hold_new_fills = 1;
+    first = misses_received;
+    queue_fetch(2'd2, ia, triangle);
+    wait_misses(first + 1, 500);
+    if (!take_pending(1'b1, {3'd0, va}, sector)) fail($sformatf("no fill request for vertex sector %h", va));
+    spoiled = sector;
+    spoiled.data = ~sector.data;
+    script_beat(sector, 2'd0);
+    script_beat(spoiled, 2'd2);
+    script_beat(spoiled, 2'd3);
+    wait_script(200);
+    cycles(40);
+    if (outstanding.size() == 0) fail($sformatf("vertex sector %h completed without its beat 1", va));
+    script_beat(sector, 2'd0);
+    script_beat(sector, 2'd1);
+    wait_script(200);
+    cycles(40);
+    if (outstanding.size() == 0) fail($sformatf("vertex sector %h completed from beats 0 and 1", va));
+    sector.held = 0;
+    sector.ready_at = cycle;
+    l2_pending.push_back(sector);
+    hold_new_fills = 0;
+    wait_quiet(2000);
+
+    // Back-to-back vertex sectors: twelve misses under a new window wait at
+    // L2 and then come at once. Three buffers must keep up with the link,
+    // which brings a vertex sector every 5 core cycles.
+    window_knob = 7'd13;
+    cycles(20);
+    fill_latency_min = 1;
+    fill_latency_max = 1;
+    gap_rate = 0;
+    hold_new_fills = 1;
+    fetches = 0;
+    for (int set = 0; set < 16 && fetches < MERGE_ENTRIES; set++)
+      for (int t = 0; t < 8 && fetches < MERGE_ENTRIES; t++) begin
+        bit [31:0] entry;
+        ia = index_address(22'd0, 5'(set), BANK);
+        entry = index_entry(index_sector(seed, ia, index_version(ia)), 3'(t));
+        if (entry_status(entry) != STATUS_HIT) continue;
+        va = vertex_address(entry, window_knob);
+        if (used.exists(va)) continue;
+        used[va] = 1;
+        queue_fetch(2'(fetches % 4), ia, 3'(t));
+        fetches++;
+      end
+    found = 0;
+    for (int i = 0; i < 2000 && !found; i++) begin
+      found = l2_pending.size() == fetches;
+      cycles(1);
+    end
+    if (!found) fail($sformatf("%0d of %0d vertex fill requests", l2_pending.size(), fetches));
+    sector_starts.delete();
+    recording_starts = 1;
+    release_held();
+    hold_new_fills = 0;
+    wait_quiet(3000);
+    recording_starts = 0;
+    if (sector_starts.size() != fetches) fail($sformatf("%0d of %0d sectors sent", sector_starts.size(), fetches));
+    else begin
+      interval = real'(sector_starts[fetches - 1] - sector_starts[0]) / real'(fetches - 1);
+      $display("back-to-back vertex sectors: %0.2f cycles a sector", interval);
+      if (interval > 5.0) fail($sformatf("vertex sectors taken every %0.2f cycles, slower than the link", interval));
+    end
+    window_knob = 7'd0;
+    cycles(20);
+  endtask
+
+  // Merge table and response pool limits
+  task automatic test_caps();
+    bit [29:0] parked_ia[MERGE_ENTRIES + 1];
+    bit [2:0]  parked_tri[MERGE_ENTRIES + 1];
+    int        count;
+    int        first;
+    int        highest;
+    int        rates[6] = '{100, 80, 60, 45, 30, 15};
+    bit [29:0] ia;
+    bit [2:0]  triangle;
+    bit        found_source;
+
+    warm_up();
+
+    // One port held at a time, with its ready slots used at several rates.
+    // It must stop at its cap of 12, and at most two places below it.
+    for (int episode = 0; episode < 24; episode++) begin
+      int     held_port;
+      int     most;
+      int     held;
+      longint changed;
+      held_port = episode % 4;
+      set_hold(4'(1 << held_port));
+      warm_share[held_port] = 100;
+      pool_share[held_port] = 0;
+      port_enable = 4'b0000;
+      eager_port = held_port;
+      eager_rate = rates[episode / 4];
+      traffic_on = 1;
+      most = 0;
+      changed = cycle;
+      while (cycle - changed < 80 && outstanding_on(held_port) <= PORT_POOL_CAP) begin
+        held = outstanding_on(held_port);
+        if (held > most) begin
+          most = held;
+          changed = cycle;
+        end
+        cycles(1);
+      end
+      most = outstanding_on(held_port) > most ? outstanding_on(held_port) : most;
+      $display("held port %0d at rate %0d: at most %0d fetches inside", held_port, eager_rate, most);
+      if (most > PORT_POOL_CAP)
+        fail($sformatf("held port %0d took %0d fetches at rate %0d, over its cap", held_port, most, eager_rate));
+      else if (most < PORT_POOL_CAP - 2)
+        fail($sformatf("held port %0d stopped at %0d fetches at rate %0d", held_port, most, eager_rate));
+      traffic_on = 0;
+      eager_port = -1;
+      eager_rate = 100;
+      port_enable = 4'hF;
+      set_hold(4'b0000);
+      wait_quiet(3000);
+    end
+
+    // A full merge table parks the next miss, which must take the first
+    // entry that frees. Entry 0 stays open, so the retry cannot wait for it.
+    fill_latency_min = 2;
+    fill_latency_max = 6;
+    count = 0;
+    for (int tag = 3000; count < MERGE_ENTRIES + 1; tag++) begin
+      bit found;
+      index_only(tag, 5'(16 + count % 16), parked_ia[count], parked_tri[count], found);
+      if (found) count++;
+    end
+    hold_new_fills = 1;
+    first = misses_received;
+    for (int i = 0; i < MERGE_ENTRIES; i++) queue_fetch(2'(i % 4), parked_ia[i], parked_tri[i]);
+    wait_misses(first + MERGE_ENTRIES, 1000);
+    queue_fetch(2'd1, parked_ia[MERGE_ENTRIES], parked_tri[MERGE_ENTRIES]);
+    cycles(60);
+    if (misses_received != first + MERGE_ENTRIES)
+      fail($sformatf("%0d fill requests with %0d entries", misses_received - first, MERGE_ENTRIES));
+    highest = 0;
+    foreach (l2_pending[i]) if (l2_pending[i].entry > l2_pending[highest].entry) highest = i;
+    l2_pending[highest].held = 0;
+    $display("entry %0d filled, parked miss on %h", l2_pending[highest].entry, parked_ia[MERGE_ENTRIES]);
+    for (int i = 0; i < 300 && requests_for(1'b0, index_request(parked_ia[MERGE_ENTRIES])) == 0; i++) cycles(1);
+    if (requests_for(1'b0, index_request(parked_ia[MERGE_ENTRIES])) == 0)
+      fail("parked miss not retried into the freed entry");
+    hold_new_fills = 0;
+    release_held();
+    wait_quiet(4000);
+
+    // One sector fetched twice, the second time through the search of an
+    // open entry. Tags with all bits set but one, and then with one bit set,
+    // go to entries 0 to 10, and to entries 1 to 11 behind a first sector
+    // that is filled at once. One entry is left free, so that a search that
+    // fails shows as a second fill request instead of a parked miss. Each
+    // sector has an index set of its own, so no replay misses again.
+    for (int round = 0; round < 4; round++) begin
+      bit [29:0] twice[MERGE_ENTRIES - 1];
+      bit        ones;
+      bit        behind;
+      ones = round < 2;
+      behind = round % 2;
+      hold_new_fills = 1;
+      if (behind) begin
+        found_source = 0;
+        for (int tag = 3100 + 100 * round; !found_source; tag++) index_only(tag, 5'd31, ia, triangle, found_source);
+        first = misses_received;
+        queue_fetch(2'd0, ia, triangle);
+        wait_misses(first + 1, 500);
+      end
+      first = misses_received;
+      for (int k = 0; k < MERGE_ENTRIES - 1; k++) begin
+        twice[k] = index_address(ones ? ~(22'd1 << (k + 11 * behind)) : (22'd1 << (k + 11 * behind)), 5'(16 + k),
+                                 BANK);
+        queue_fetch(2'(k % 4), twice[k], 3'd0);
+      end
+      wait_misses(first + MERGE_ENTRIES - 1, 1000);
+      if (behind) begin
+        release_sector(1'b0, index_request(ia));
+        for (int i = 0; i < 500 && outstanding.size() > MERGE_ENTRIES - 1; i++) cycles(1);
+      end
+      for (int k = 0; k < MERGE_ENTRIES - 1; k++) queue_fetch(2'((k + 1) % 4), twice[k], 3'd1);
+      wait_directed();
+      cycles(20);
+      hold_new_fills = 0;
+      release_held();
+      wait_quiet(4000);
+      for (int k = 0; k < MERGE_ENTRIES - 1; k++)
+        if (requests_for(1'b0, index_request(twice[k])) != 1)
+          fail($sformatf("%0d fill requests for index sector %h fetched twice",
+                         requests_for(1'b0, index_request(twice[k])), twice[k]));
+    end
+  endtask
+
   // Main
   initial begin
     int seed_value;
@@ -1698,6 +2171,8 @@ module tbc_bank_tb;
     reset_started = 0;
     reset_ended = 0;
     allocation_count_exact = 1;
+    recording_starts = 0;
+    sector_end_cycle = -1;
     cold_tag = 1000;
     core_rst_n_before = 1;
     fill_link_before = 1;
@@ -1760,6 +2235,9 @@ module tbc_bank_tb;
       "link_down":  test_link_down();
       "window":     test_window();
       "random":     test_random();
+      "replacement": test_replacement();
+      "fill_order": test_fill_order();
+      "caps":       test_caps();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
