@@ -10,6 +10,7 @@ include $(ROOT)/tools/equiv.mk
 include $(ROOT)/tools/xcheck.mk
 include $(ROOT)/tools/gatesim.mk
 include $(ROOT)/mk/targets.mk
+include $(ROOT)/mk/flat.mk
 
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 4
@@ -179,11 +180,12 @@ TOP_FINISH ?= finish-top gds-top
 
 # The project's own sign-off checks, each a make target that fails when its
 # check fails, beside a run on a bad input that must fail
-OWN_CHECKS = four-state targets scan-chains gate-sims
+OWN_CHECKS = four-state targets scan-chains gate-sims flat-timing
 
 signoff-check-four-state: ; $(SUBMAKE) -k xcheck-bank xcheck-top xcheck-fault
 signoff-check-targets: ; $(SUBMAKE) -k check-targets check-targets-fault
 signoff-check-scan-chains: ; $(TOP_MAKE) -k check-scan-top check-scan-top-fault
+signoff-check-flat-timing: ; $(SUBMAKE) -k flat-timing flat-timing-fault
 signoff-check-gate-sims: ; $(SUBMAKE) -k scan-sim-bank scan-sim-top bist-sim-top scan-sim-fault bist-sim-fault
 
 signoff-build-bank:
@@ -268,5 +270,5 @@ pictures:
 # be a link
 clean:
 	rm -rf $(CI_BUILD) $(BUILD)/equiv $(BUILD)/handoff \
-	  $(BUILD)/synth $(BUILD)/tbc_bank $(BUILD)/tbc_top $(BUILD)/signoff $(BUILD)/xcheck $(BUILD)/targets $(BUILD)/gatesim
+	  $(BUILD)/synth $(BUILD)/tbc_bank $(BUILD)/tbc_top $(BUILD)/signoff $(BUILD)/xcheck $(BUILD)/targets $(BUILD)/gatesim $(BUILD)/flat
 	$(MAKE) -C $(ROOT)/model/murphi clean

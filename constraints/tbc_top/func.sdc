@@ -72,9 +72,10 @@ foreach chain {2 3 4 5 10 11 12 13} {
 # scan_in[k] reaches only the first scan flop of a bank segment, which
 # takes its functional input while scan_en is 0, so nothing captures the
 # port's data in this mode. The bank's timing view keeps the setup arc of
-# its scan_in pin in every mode, so the setup check is cut there. Hold
+# its scan_in pin in every mode, so the setup check is cut through that
+# pin, which holds for the flat netlist as well as for the view. Hold
 # stays checked.
-set_false_path -setup -from [get_ports scan_in] -to [get_pins u_bank*/scan_in*]
+set_false_path -setup -from [get_ports scan_in] -through [get_pins u_bank*/scan_in*]
 
 # resets
 # core_rst_n and fabric_rst_n assert asynchronously into the reset
