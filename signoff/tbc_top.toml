@@ -4,14 +4,16 @@
 include = ["signoff/tbc_top.limits.toml", "flow/tbc_top/bumps.toml"]
 design = "designs/tbc_top.json"
 
-# An early run can take the bank's views from elsewhere with -D bank_views=DIR.
+# A run can take the bank's views from elsewhere with -D bank_views=DIR,
+# and the top's layout with -D top_build=DIR.
 [vars]
 bank_views = "build/tbc_bank/results/asap7/tbc_bank/base"
+top_build = "build/tbc_top"
 
 [files]
-synth = "build/tbc_top/synth/tbc_top.v"
-def = "build/tbc_top/results/asap7/tbc_top/base/6_final.def"
-gds = "build/tbc_top/results/asap7/tbc_top/base/6_final.gds"
+synth = "$top_build/synth/tbc_top.v"
+def = "$top_build/results/asap7/tbc_top/base/6_final.def"
+gds = "$top_build/results/asap7/tbc_top/base/6_final.gds"
 
 # modes
 [[mode]]

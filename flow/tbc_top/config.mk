@@ -105,6 +105,7 @@ export PLACE_DENSITY          = 0.45
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS      = 1
+export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW_DIR)/global_place_pre.tcl
 
 # scan-enable tree on the timing-driven placement, and the strip's fence
 # widened to what placement put beside it
@@ -156,8 +157,9 @@ export GLOBAL_ROUTE_ARGS     = -congestion_iterations 60 -congestion_report_iter
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 
-# Detailed routing
+# Detailed routing, then the slew ECO on extracted parasitics
 export DETAILED_ROUTE_END_ITERATION = 64
+export POST_DETAIL_ROUTE_TCL        = $(TOP_FLOW_DIR)/route_eco.tcl
 
 # Finishing, and the GDS with the banks' own merged in
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl

@@ -8,11 +8,3 @@ source $::env(FLOW_COMMON_DIR)/scan_enable_tree.tcl
 buffer_ports
 
 source [file join [file dirname [info script]] strip_side.tcl]
-
-# The lockup latches stay DLLx1, as the test plan names them. Repair may
-# buffer their nets but not resize them.
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [string match scan_lockup_* [$inst getName]] } {
-    $inst setDoNotTouch 1
-  }
-}

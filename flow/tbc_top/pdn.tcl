@@ -28,8 +28,17 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 # M6 is kept sparse, because the spine's horizontal wiring runs on it
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 
-# M7 over the whole core, crossing the banks' M6 supply pins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
+# M7 over the whole core, crossing the banks' M6 supply pins. The straps
+# come in VDD and VSS pairs, twelve to a bank column, and one pair straddles
+# the middle of every bank. Sign-off draws a bank's current from the middle
+# of each of its M6 pins, so without a strap there that current first ran
+# 6.8 um along a 0.288 um pin, which cost the banks 8 mV on run top-7.
+set m7_width 0.544
+set m7_spacing 0.536
+set m7_pitch [expr {$bank_pitch / 12}]
+set bank_middle [expr {[lindex $bank_x 0] + $bank_width / 2}]
+set m7_offset [expr {fmod($bank_middle - ($m7_width + $m7_spacing) / 2 - [lindex $core_box 0], $m7_pitch)}]
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 
 # M8 and M9 mesh at the layers' widest strap, VDD and VSS alternating every
 # 3.125 um, so that each bump's pad lies over two straps of its net. The
