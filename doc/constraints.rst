@@ -241,17 +241,16 @@ clock pin would otherwise be counted into every arc of the view.
 Status
 ------
 
-The constraint checks of an early sign-off run pass in every mode and
-corner at both levels, on trial netlists of the RTL, with the bank as a
-black box at the top. With a timing view written from the bank's trial
-netlist, eight registers of the top are left unconstrained. They take
-miss_data[35], which the trial bank drives from a tie cell, because the top
-bit of the entry number is never set with 16 or fewer merge entries (the
-bank has 12).
+On the routed top of run top-10, with the views of bank-8, the sign-off's
+constraint checks (sdc, constrained, exceptions, clocks) and setup and
+hold pass in all four modes at the slow and fast corners, and so does the
+bank's own run. The flat timing of the top with all eight bank netlists
+and parasitics passes in every mode at both corners (worst setup +24.3 ps
+inside the banks, worst hold +4.4 ps in shift mode, both slow). It found
+one exception that named the banks' scan_in pins as path ends, which only
+the block view cuts, and that exception now goes through them.
 
-The crossing check was run on unplaced trial layouts. It passes at the bank
-and fails at the top in two places: on the unstitched scan outputs, and on
-the reset bypass, where synthesis builds the test_mode multiplexer with a
-consensus term that case analysis cannot cut, so that core_rst_n still
-reaches the reset pipeline in func mode. Slack, clock latencies and
-reference pins are judged only on routed layouts and have not been run.
+The plan's clock insertion of about 350 ps to every core_clk register is
+not met (design review R11): the flat timing reads 409.6 to 473.6 ps at
+the slow corner. The port budgets still hold, because the constraints
+count them from the mean arrival of the port registers' clock.

@@ -166,9 +166,13 @@ pass. Both protocol models pass (``make model``).
        Clock insertion is budgeted at most 200 ps inside a bank and about
        350 ps to every core_clk register of both levels (specification,
        Clocking).
-     - Run top-4. The top's core_clk registers arrive about 475 ps after
-       the core_clk pin at the slow corner, against the target of about
-       350 ps.
+     - Run top-10 and the flat timing of top-10 with bank-8. The output
+       budgets pass in every mode and corner, but the core_clk registers
+       arrive 425.9 to 473.6 ps (top) and 409.6 to 461.6 ps (banks) after
+       the core_clk pin at the slow corner, against about 350 ps. The
+       banks' own share is 200 ps, and the top's tree reaches the bank pins
+       after about 230 to 265 ps, because its path from the south pin
+       crosses the lower bank row with no buffer.
      - open
    * - C1
      - Vertex sector V has an open entry and L2 has read the old V. V is

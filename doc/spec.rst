@@ -902,6 +902,21 @@ only. The bumps are on a 50 um array over the die, VDD and VSS alternating
 in a checkerboard, about 11 by 9 sites at the planned die size. The feed
 points are where the M9 straps pass under each bump's pad.
 
+The mesh decides the top's drop. Under the banks the cache draws about
+2.4 W/mm2, so each VDD bump, one per 5,000 um2, feeds about 17 mA. The M8
+and M9 straps are therefore 2.0 um wide, the widest the layers allow, and
+alternate VDD and VSS every 3.125 um. Each net then has 32% of each layer,
+a sheet of 0.401 x 6.25 / 2.0 = 1.25 ohm a square, and two straps of a net
+lie wholly under every 16 um pad, which feeds them at ten points. With
+1.6 um straps every 12.5 um (3.1 ohm a square) the spreading alone cost
+about 18 mV.
+
+The M7 straps come in VDD and VSS pairs 0.54 um apart, twelve pairs to a
+bank column (11.556 um), and one pair straddles the middle of every bank.
+The sign-off's drop analysis takes a hardened bank's current from the
+middle of each of its M6 supply pins, so a strap there keeps that current
+off the 0.288 um pins.
+
 Static IR drop must stay under 3% of each rail at 1.25 times the power of
 the full-rate hit workload. Drop scales with current, so the limit is
 3% / 1.25 = 2.4% at the workload's own power. The drops of the two levels
