@@ -27,7 +27,9 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=mbist",
-      "+test=conflict"
+      "+test=conflict",
+      "+test=fill_burst",
+      "+test=replacement"
     ]
   },
   "spec": "doc/spec.rst",

@@ -208,6 +208,7 @@ module tbc_top_tb;
   bit        l2_pause;
   int        l2_requests;
   int        l2_beats;
+  int        fewest_fill_credits;
   longint    l2_last_beat;
   bit        fabric_rst_before;
   longint    fabric_reset_fabric_start;
@@ -638,6 +639,7 @@ module tbc_top_tb;
     l2_fill_info = {2'(l2_beat), l2_active.request};
     l2_fill_data = l2_active.data[128*l2_beat +: 128];
     fill_credits--;
+    if (fill_credits < fewest_fill_credits) fewest_fill_credits = fill_credits;
     l2_beats++;
     l2_last_beat = cycle;
     l2_beat++;
@@ -738,40 +740,42 @@ module tbc_top_tb;
     tap_step(1'b0, 1'b0, unused);
   endtask
 
-  // the same scans, resting in Pause between two halves
-  task automatic tap_ir_paused(bit [3:0] code);
+  // the same scans, resting in Pause after first_bits bits; with none,
+  // Capture goes straight to Exit1
+  task automatic tap_pause();
+    bit unused;
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_ir_paused(bit [3:0] code, int first_bits);
     bit unused;
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
-    for (int i = 0; i < 2; i++) tap_step(i == 1, code[i], ir_captured[i]);
-    tap_step(1'b0, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
-    tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
-    for (int i = 2; i < 4; i++) tap_step(i == 3, code[i], ir_captured[i]);
+    tap_step(first_bits == 0, 1'b0, unused);
+    for (int i = 0; i < 4; i++) begin
+      if (i == first_bits) tap_pause();
+      tap_step(i == first_bits - 1 || i == 3, code[i], ir_captured[i]);
+    end
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
     if (ir_captured[1:0] !== 2'b01) fail($sformatf("instruction register captured %b, low bits must be 01", ir_captured));
   endtask
 
-  task automatic tap_dr_paused(int length, bit [127:0] shift_in, output bit [127:0] shift_out);
+  task automatic tap_dr_paused(int length, int first_bits, bit [127:0] shift_in, output bit [127:0] shift_out);
     bit unused;
     bit value;
     shift_out = '0;
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
+    tap_step(first_bits == 0, 1'b0, unused);
     for (int i = 0; i < length; i++) begin
-      tap_step(i == length / 2 - 1 || i == length - 1, shift_in[i], value);
+      if (i == first_bits) tap_pause();
+      tap_step(i == first_bits - 1 || i == length - 1, shift_in[i], value);
       shift_out[i] = value;
-      if (i == length / 2 - 1) begin
-        tap_step(1'b0, 1'b0, unused);
-        tap_step(1'b0, 1'b0, unused);
-        tap_step(1'b1, 1'b0, unused);
-        tap_step(1'b0, 1'b0, unused);
-      end
     end
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
@@ -1382,12 +1386,16 @@ module tbc_top_tb;
     end
     tap_dr(32, '0, captured);
     if (captured[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE after Test-Logic-Reset read %h", captured[31:0]));
-    tap_ir_paused(IR_IDCODE);
-    tap_dr_paused(32, '0, captured);
+    tap_ir_paused(IR_IDCODE, 2);
+    tap_dr_paused(32, 16, '0, captured);
     if (captured[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE read through Pause-DR %h", captured[31:0]));
-    tap_ir_paused(IR_BYPASS);
-    tap_dr_paused(16, 128'h8001, captured);
+    tap_ir_paused(IR_BYPASS, 2);
+    tap_dr_paused(16, 8, 128'h8001, captured);
     if (captured[15:0] !== 16'h0002) fail($sformatf("BYPASS through Pause-DR shifted %h, expected 0002", captured[15:0]));
+    tap_ir_paused(IR_IDCODE, 0);
+    tap_dr_paused(32, 0, '0, captured);
+    if (captured[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE read through Exit1-DR and Pause-DR with nothing shifted before, %h", captured[31:0]));
 
     tap_status(done, running, fails);
     if (done || running || fails != 0) fail($sformatf("MBIST_STATUS %b %b %h before any run", done, running, fails));
@@ -1449,7 +1457,8 @@ module tbc_top_tb;
     expect_register(2, REG_STATUS, 24'h1);
   endtask
 
-  // bank conflicts: two ports on one bank, then all four
+  // bank conflicts: two ports on one bank, then all four; a pending
+  // response behind a stream of hits
   task automatic test_conflict();
     int counts_before[4];
     warm_up(8'hFF);
@@ -1469,6 +1478,142 @@ module tbc_top_tb;
       traffic_off();
       wait_quiet(6000);
     end
+
+    // Each port streams hits into its own bank, which takes a scheduled
+    // grant every cycle, and sends one miss to the next bank. That miss is
+    // answered from the pool of the other bank and must not wait for the
+    // stream to end.
+    for (int p = 0; p < 4; p++) begin
+      traffic_on[p] = 1;
+      warm_share[p] = 100;
+      pool_share[p] = 0;
+      bank_mode[p] = 1;
+      own_bank[p] = 2 * p;
+    end
+    cycles(200);
+    for (int p = 0; p < 4; p++)
+      orders[p].push_back(fetch_order(index_address(22'(700 + p), 5'(20 + p), 3'(2 * p + 1)), 3'(p)));
+    for (int i = 0; i < 2000; i++) begin
+      int late;
+      late = -1;
+      foreach (outstanding[key])
+        if (cycle - outstanding[key].accepted > 600) late = key;
+      if (late >= 0) begin
+        fail($sformatf("port %0d tag %0d not answered in 600 cycles while its port streamed hits",
+                       outstanding[late].port, outstanding[late].tag));
+        break;
+      end
+      cycles(1);
+    end
+    traffic_off();
+    wait_quiet(6000);
+  endtask
+
+  // Index sectors of one bank back to back. The link brings one every two
+  // and a half cycles, a little faster than the bank's sector buffers free
+  // up, so beat 0 waits for fill_ready with the beats of the other banks
+  // behind it, the fill FIFO fills and L2 runs out of fill credits.
+  task automatic test_fill_burst();
+    warm_up(8'b0101_0101);
+    for (int round = 0; round < 4; round++) begin
+      bit [2:0] bank;
+      int       requests_before;
+      longint   start;
+
+      bank = 3'(2 * round + 1);
+      requests_before = l2_requests;
+      l2_hold_new = 1;
+      for (int i = 0; i < MERGE_ENTRIES; i++)
+        orders[(i + round) % 4].push_back(fetch_order(index_address(22'(2000 + 16 * round + i), 5'(16 + i), bank),
+                                                      3'(i % 8)));
+      start = cycle;
+      while (l2_requests - requests_before < MERGE_ENTRIES) begin
+        if (cycle - start > 3000) begin
+          fail($sformatf("bank %0d sent %0d of %0d fill requests", bank, l2_requests - requests_before,
+                         MERGE_ENTRIES));
+          finish();
+        end
+        cycles(1);
+      end
+      l2_hold_new = 0;
+      l2_gap_rate = 0;
+      cycles(100);
+
+      // warm hits on the other banks meanwhile
+      for (int p = 0; p < 4; p++) begin
+        traffic_on[p] = 1;
+        traffic_rate[p] = 50;
+        warm_share[p] = 100;
+        pool_share[p] = 0;
+        bank_mode[p] = 1;
+        own_bank[p] = (2 * p + 2 * round) % 8;
+      end
+      fewest_fill_credits = L2_FILL_CREDITS;
+      release_fills(1);
+      cycles(400);
+      traffic_off();
+      wait_quiet(8000);
+      if (fewest_fill_credits != 0)
+        fail($sformatf("the burst into bank %0d left L2 %0d fill credits at least", bank, fewest_fill_credits));
+    end
+  endtask
+
+  // Miss-region entries of one bank whose vertex sectors fall in one vertex
+  // set, each with a vertex tag of its own (window 0)
+  function automatic void entries_in_set(bit [2:0] bank, bit [4:0] vertex_set, int first_tag, int count,
+                                         output bit [29:0] ias[$], output bit [2:0] triangles[$]);
+    bit [21:0] tags[$];
+    ias.delete();
+    triangles.delete();
+    for (int tag = first_tag; tag < first_tag + 4096 && ias.size() < count; tag++) begin
+      bit [29:0] ia;
+      ia = index_address(22'(tag), 5'(16 + tag % 16), bank);
+      for (int t = 0; t < 8; t++) begin
+        bit [31:0] entry;
+        bit [26:0] va;
+        entry = index_entry(index_sector(seed, ia, index_version(ia)), 3'(t));
+        va = vertex_address(entry, 7'd0);
+        if (entry_status(entry) == STATUS_HIT && va[4:0] == vertex_set && !(va[26:5] inside {tags})) begin
+          tags.push_back(va[26:5]);
+          ias.push_back(ia);
+          triangles.push_back(3'(t));
+          break;
+        end
+      end
+    end
+    if (ias.size() < count) fail($sformatf("found %0d entries for vertex set %0d of bank %0d", ias.size(), vertex_set, bank));
+  endfunction
+
+  // Vertex valid bits: the four ways of one set are filled in turn, an
+  // invalidate clears them, and then a neighbouring set is filled up to its
+  // last way. Nothing of the first set may be found again without a fill.
+  task automatic test_replacement();
+    bit [29:0] first_ias[8][$];
+    bit [2:0]  first_triangles[8][$];
+    bit [29:0] second_ias[8][$];
+    bit [2:0]  second_triangles[8][$];
+
+    for (int bank = 0; bank < 8; bank++) begin
+      entries_in_set(3'(bank), 5'd31, 3000, 4, first_ias[bank], first_triangles[bank]);
+      entries_in_set(3'(bank), 5'd30, 6000, 4, second_ias[bank], second_triangles[bank]);
+    end
+
+    // one install a set at a time, so that the ways fill in order
+    for (int way = 0; way < 4; way++) begin
+      for (int bank = 0; bank < 8; bank++)
+        orders[(bank + way) % 4].push_back(fetch_order(first_ias[bank][way], first_triangles[bank][way]));
+      wait_quiet(4000);
+    end
+    invalidate(0);
+    for (int way = 0; way < 4; way++) begin
+      for (int bank = 0; bank < 8; bank++)
+        orders[(bank + way) % 4].push_back(fetch_order(second_ias[bank][way], second_triangles[bank][way]));
+      wait_quiet(4000);
+    end
+    for (int way = 3; way >= 0; way--)
+      for (int bank = 0; bank < 8; bank++)
+        orders[(bank + way) % 4].push_back(fetch_order(first_ias[bank][way], first_triangles[bank][way]));
+    wait_quiet(6000);
   endtask
 
   // Main
@@ -1497,6 +1642,7 @@ module tbc_top_tb;
     fill_credits = 0;
     l2_requests = 0;
     l2_beats = 0;
+    fewest_fill_credits = L2_FILL_CREDITS;
     l2_last_beat = 0;
     fabric_rst_before = 0;
     fabric_reset_fabric_start = 0;
@@ -1563,6 +1709,8 @@ module tbc_top_tb;
       "fabric_reset": test_fabric_reset();
       "mbist":        test_mbist();
       "conflict":     test_conflict();
+      "fill_burst":   test_fill_burst();
+      "replacement":  test_replacement();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish();
