@@ -498,10 +498,12 @@ between core resets. The configuration registers return to their reset
 values, the counters and STATUS[2] clear, and a BIST run in progress stops
 with done and the fail bits clear.
 
-The fill link keeps its FIFOs and credits. The cache goes on sending the
-fill requests already in its request FIFO. It stops returning fill
-credits while the core domain is in reset, so L2 can send beats only until
-its credits are spent.
+The fill link keeps its FIFOs and credits, because the L2 ports belong to
+the fabric domain. The cache goes on sending the fill requests already in
+its request FIFO. The core side of the fill FIFO drains it while the core
+domain is in reset and drops every beat, and each beat taken returns its
+fill credit, so L2 may go on sending. The core side keeps draining after
+the reset, as described below.
 
 tpN_req_ready rises within 16 core_clk cycles after core_rst_n rises. A
 fetch accepted then, including one presented in the first cycle after the
