@@ -194,8 +194,11 @@ signoff-build-bank:
 signoff-build-top:
 	$(TOP_MAKE) $(TOP_FINISH)
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
+
 signoff-bank signoff-top: signoff-%:
-	cd $(ROOT) && $(SIGNOFF) run signoff/tbc_$*.toml
+	cd $(ROOT) && $(SIGNOFF) run signoff/tbc_$*.toml $(SIGNOFF_ARGS)
 
 signoff-floorplan-bank:
 	$(BANK_MAKE) check-floorplan-bank BANK_CHECK_DEF=$(call BANK_RESULTS_OF,$(BUILD)/tbc_bank)/6_final.def

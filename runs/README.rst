@@ -20,6 +20,7 @@ bank-5         bank   global route   33.2      -         10.1           18 track
 bank-6         bank   GDS            42.7      0.0       6.8            16 on 16 edges    0    5,419            final flow, whole sign-off (bank_layout_6.rst)
 bank-7         bank   GDS            31.3      0.0       6.3            59 on 53 edges    0    5,392            changed RTL with fill_ready, whole sign-off (bank_layout_7.rst)
 bank-8         bank   GDS            24.3      0.0       3.3            59 on 38 edges    0    5,404            macro grid over the tag SRAMs; IR drop 0.43%; whole sign-off (bank_layout_8.rst)
+bank-9         bank   sign-off       -         -         -              -                 0    5,404            bank-8 database with the mutant tests in the bench; SIGNOFF PASS, setup +39.9 ps, hold +3.5 ps (excerpts/bank-9_signoff.txt)
 top-standin-1  top    global route   -119.5    -587.7    10.0           611 on 607 edges  -    6,480.5          stand-in views; scan ports miss; 13.3% hold cells (top_layout.rst)
 top-standin-2  top    global route   29.7      0.0       10.0           458 on 458 edges  -    6,881.3          bank latency in the stand-in's arcs; 18.8% hold cells (top_layout.rst)
 top-standin-3  top    global route   31.6      0.0       10.1           84 on 82 edges    -    6,295.4          HB delay cells for hold; adjustment 0.15 (top_layout.rst)
@@ -30,4 +31,8 @@ top-3          top    GDS            11.6      0.0       10.1           6 on 6 e
 top-4          top    GDS            -13.2     -17.5     10.6           20 on 20 edges    0    6,194.4          fabric_clk tree delayed to core_clk; 3.4% hold cells; sign-off groups (top_signoff.rst)
 top-5          top    GDS            50.5      0.0       5.1            4 on 4 edges      0    6,219.6          bank-8 views, current RTL; 4.6% hold cells; sign-off groups (top_layout_5.rst)
 top-6          top    GDS            74.9      0.0       12.7           6 on 6 edges      0    6,204.2          flow constraints carry the functional scan_out budgets; 3.1% hold cells; sign-off groups (top_layout_6.rst)
+top-7          top    GDS            31.3      0.0       7.0            20 tracks         0    6,068.3          wide M8 and M9 mesh; drop 2.29%, one slew pin; sign-off groups (top_layout_7.rst)
+top-8          top    GDS            -47.0     -617.4    8.2            16 tracks         0    6,122.9          120 um wire bound after global routing, dropped (top_layout_7.rst)
+top-9          top    GDS            107.9     0.0       10.5           16 tracks         0    6,059.3          M7 pairs over the bank middles, slew ECO after routing; drop 1.68% (top_layout_7.rst)
+top-10         top    GDS            107.9     0.0       10.5           16 tracks         0    6,059.3          top-9 rebuilt from commit 158cd48, equal to it; sign-off (top_signoff_10.rst)
 =============  =====  =============  ========  ========  =============  ================  ===  ===============  =======================================================================================
