@@ -201,7 +201,7 @@ signoff-bank signoff-top: signoff-%:
 	cd $(ROOT) && $(SIGNOFF) run signoff/tbc_$*.toml $(SIGNOFF_ARGS)
 
 signoff-floorplan-bank:
-	$(BANK_MAKE) check-floorplan-bank BANK_CHECK_DEF=$(call BANK_RESULTS_OF,$(BUILD)/tbc_bank)/6_final.def
+	$(BANK_MAKE) -k check-floorplan-bank check-floorplan-bank-fault BANK_CHECK_DEF=$(call BANK_RESULTS_OF,$(BUILD)/tbc_bank)/6_final.def
 
 SIGNOFF_STEPS = build-bank build-top bank top floorplan-bank $(OWN_CHECKS)
 

@@ -78,7 +78,7 @@ endef
 
 .PHONY: synth-bank floorplan-bank place-bank cts-bank grt-bank route-bank finish-bank views-bank
 .PHONY: redo-synth-bank redo-floorplan-bank redo-place-bank redo-cts-bank redo-grt-bank redo-route-bank
-.PHONY: redo-finish-bank redo-views-bank check-floorplan-bank bank-synth-settings
+.PHONY: redo-finish-bank redo-views-bank check-floorplan-bank check-floorplan-bank-fault bank-synth-settings
 
 # Libraries and LEF files count by their content, as named in the settings
 BANK_KIT_FILES = $$(sed -n 's/^\(LIB_FILES\|TECH_LEF\|SC_LEF\|ADDITIONAL_LEFS\): //p' $(BANK_SYNTH_DIR)/settings.txt)
@@ -207,3 +207,14 @@ check-floorplan-bank:
 	  DEF_FILE=$(BANK_CHECK_DEF) SCAN_DEF_FILE=$(BANK_RESULTS)/3_1_scan.def \
 	  SETTINGS_FILE=$(BANK_BUILD)/check_settings.txt LIMITS_FILE=$(TBC_ROOT)/signoff/tbc_bank.limits.toml \
 	  $(VIEW_EXE) -exit -no_splash $(TBC_ROOT)/scripts/check_floorplan.tcl
+
+# The check must fail on a copy of the placed bank whose u_idata macro is
+# turned to face west.
+check-floorplan-bank-fault:
+	mkdir -p $(BANK_BUILD)/fault
+	sed -E 's/^( +- u_idata\.u_ram fakeram7_64x256 \+ FIXED \( [0-9]+ [0-9]+ \)) FN ;/\1 N ;/' $(BANK_CHECK_DEF) \
+	  > $(BANK_BUILD)/fault/macro_turned.def
+	! cmp -s $(BANK_CHECK_DEF) $(BANK_BUILD)/fault/macro_turned.def
+	! $(MAKE) --no-print-directory -f $(TBC_ROOT)/mk/flow.mk check-floorplan-bank \
+	  BANK_CHECK_DEF=$(BANK_BUILD)/fault/macro_turned.def > $(BANK_BUILD)/fault/check_floorplan.log 2>&1
+	grep -E '^FAIL macro u_idata:' $(BANK_BUILD)/fault/check_floorplan.log

@@ -421,7 +421,35 @@ if { [file readable $table_file] } {
   close $in
 }
 
-set clock_net [[$block findBTerm [setting SCAN_CLOCK_PORT]] getNet]
+# The port that drives a clock pin, back through the tree's buffers,
+# inverters and clock gates, so that the check holds before and after the
+# clock tree is built
+proc clock_port { iterm } {
+  set net [$iterm getNet]
+  for { set depth 0 } { $net ne "NULL" && $depth < 64 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver $candidate
+      }
+    }
+    if { $driver eq "" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif { [is_repeater $inst] } {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
 set index 0
 foreach chain $chains {
   lassign $chain name in_pin out_pin members
@@ -449,7 +477,7 @@ foreach chain $chains {
         lappend problems "lockup $lockup_name not reached"
       } elseif { ![string match ${target_lockup}_* [[$lockup getMaster] getName]] } {
         lappend problems "$lockup_name is a [[$lockup getMaster] getName]"
-      } elseif { [[$lockup findITerm CLK] getNet] ne $clock_net } {
+      } elseif { [clock_port [$lockup findITerm CLK]] ne [setting SCAN_CLOCK_PORT] } {
         lappend problems "$lockup_name is not clocked by [setting SCAN_CLOCK_PORT]"
       } elseif { $out_pin ne "scan_out\[$index\]" || ![reaches [[$lockup findITerm Q] getNet] $out_pin "" inversions] } {
         lappend problems "$lockup_name does not drive scan_out\[$index\]"
