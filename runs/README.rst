@@ -35,4 +35,5 @@ top-7          top    GDS            31.3      0.0       7.0            20 track
 top-8          top    GDS            -47.0     -617.4    8.2            16 tracks         0    6,122.9          120 um wire bound after global routing, dropped (top_layout_7.rst)
 top-9          top    GDS            107.9     0.0       10.5           16 tracks         0    6,059.3          M7 pairs over the bank middles, slew ECO after routing; drop 1.68% (top_layout_7.rst)
 top-10         top    GDS            107.9     0.0       10.5           16 tracks         0    6,059.3          top-9 rebuilt from commit 158cd48, equal to it; sign-off (top_signoff_10.rst)
+release-1      both   sign-off       -         -         -              -                 0    6,059.3          make signoff on a clean clone of c331ffa; SIGNOFF PASS at both levels, top setup +100.6 ps, hold +9.2 ps (release_1.rst)
 =============  =====  =============  ========  ========  =============  ================  ===  ===============  =======================================================================================
