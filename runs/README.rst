@@ -5,7 +5,11 @@ One row for each run that reached a stage worth keeping. WNS and TNS are
 setup at the slow corner, hold WNS at the fast corner, both from the
 flow's own report of the stage named. Overflow is that of global routing
 after its last repair, in tracks over the router's adjusted capacity, and
-DRC counts the detailed router's violations. Cell area leaves out taps and
+DRC counts the detailed router's violations. Where the table says "before
+last", the figure is the one before the last round of rerouting, whose
+result was not kept. On top-9 and top-10 each of the 9 edges over the
+adjusted capacity still had free tracks, so no edge was over its real
+capacity. Cell area leaves out taps and
 fill. Runs marked stand-in used the stand-in bank views and are estimates.
 The record of each run is named in the notes.
 
@@ -31,9 +35,9 @@ top-3          top    GDS            11.6      0.0       10.1           6 on 6 e
 top-4          top    GDS            -13.2     -17.5     10.6           20 on 20 edges    0    6,194.4          fabric_clk tree delayed to core_clk; 3.4% hold cells; sign-off groups (top_signoff.rst)
 top-5          top    GDS            50.5      0.0       5.1            4 on 4 edges      0    6,219.6          bank-8 views, current RTL; 4.6% hold cells; sign-off groups (top_layout_5.rst)
 top-6          top    GDS            74.9      0.0       12.7           6 on 6 edges      0    6,204.2          flow constraints carry the functional scan_out budgets; 3.1% hold cells; sign-off groups (top_layout_6.rst)
-top-7          top    GDS            31.3      0.0       7.0            20 tracks         0    6,068.3          wide M8 and M9 mesh; drop 2.29%, one slew pin; sign-off groups (top_layout_7.rst)
-top-8          top    GDS            -47.0     -617.4    8.2            16 tracks         0    6,122.9          120 um wire bound after global routing, dropped (top_layout_7.rst)
-top-9          top    GDS            107.9     0.0       10.5           16 tracks         0    6,059.3          M7 pairs over the bank middles, slew ECO after routing; drop 1.68% (top_layout_7.rst)
-top-10         top    GDS            107.9     0.0       10.5           16 tracks         0    6,059.3          top-9 rebuilt from commit 158cd48, equal to it; sign-off (top_signoff_10.rst)
+top-7          top    GDS            31.3      0.0       7.0            20 before last    0    6,068.3          wide M8 and M9 mesh; drop 2.29%, one slew pin; sign-off groups (top_layout_7.rst)
+top-8          top    GDS            -47.0     -617.4    8.2            16 before last    0    6,122.9          120 um wire bound after global routing, dropped (top_layout_7.rst)
+top-9          top    GDS            107.9     0.0       10.5           9 on 9 edges      0    6,059.3          M7 pairs over the bank middles, slew ECO after routing; drop 1.68% (top_layout_7.rst)
+top-10         top    GDS            107.9     0.0       10.5           9 on 9 edges      0    6,059.3          top-9 rebuilt from commit 158cd48, equal to it; sign-off (top_signoff_10.rst)
 release-1      both   sign-off       -         -         -              -                 0    6,059.3          make signoff on a clean clone of c331ffa; SIGNOFF PASS at both levels, top setup +100.6 ps, hold +9.2 ps (release_1.rst)
 =============  =====  =============  ========  ========  =============  ================  ===  ===============  =======================================================================================
