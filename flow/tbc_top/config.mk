@@ -125,10 +125,11 @@ export PLACE_REPORT          = 3_top_place.rpt
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON_DIR)/report_place.tcl
 
 # Clock tree
-# SLVT buffers, as in the bank. Skew is bounded because the tree builder
-# otherwise spends it on timing. The banks are sinks whose pin-to-register
-# latency the tree takes from their timing view, so the top's registers are
-# balanced against the banks' registers, not against their pins.
+# The core clock runs on a trunk of single buffers from the pin to the bank
+# pins, and the tree builder grows the register trees from its two taps
+# (clock_trunk.tcl). SLVT buffers, as in the bank. Skew is bounded because
+# the tree builder otherwise spends it on timing.
+export CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
 export CTS_BUFFERS    = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
                         BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_MAX_SKEW   = 30
@@ -144,10 +145,12 @@ export TOP_SDC_FILE          := $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 10
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts.tcl
 
-# fabric_clk is delayed at its root to the core tree's mean insertion, in
-# steps of one buffer, until it is within one step.
-export FABRIC_CLOCK_DELAY_CELL = BUFx4f_ASAP7_75t_R
-export FABRIC_CLOCK_STEP       = 15
+# The core register trees are delayed at their taps to the banks' mean
+# register arrival, and fabric_clk at its root to the core tree's, in steps
+# of one buffer of about 20 ps, until each is within half a step. The
+# buffer drives what the trunk's own did, so a weaker one took 45 ps.
+export CLOCK_DELAY_CELL = BUFx12f_ASAP7_75t_R
+export CLOCK_DELAY_STEP = 20
 
 # Stage reports
 export STAGE_REPORT_HOLD_BUFFERS = hold*

@@ -14,3 +14,12 @@ if { $region ne "NULL" } {
   odb::dbRegion_destroy $region
   utl::info FLW 970 "Removed the south strip's fence from $members cells."
 }
+
+source $::env(TOP_FLOW_DIR)/clock_trunk.tcl
+
+# The trees behind the clock gates are built first. Built in one call with
+# the rest, their registers came out up to 190 ps later than those on the
+# taps, because the gates were balanced as sinks. Built before, they count
+# as the gates' latency when the taps' trees are balanced.
+clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $::gated_nets
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$::tree_nets}"
