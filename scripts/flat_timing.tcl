@@ -34,7 +34,7 @@ proc first { items } {
 }
 
 # Inputs
-foreach name { FLAT_MODE FLAT_CORNER FLAT_SDC FLAT_LIBS FLAT_REPORTS FLAT_THREADS
+foreach name { FLAT_MODE FLAT_CORNER FLAT_SDC FLAT_LIBS FLAT_REPORTS FLAT_THREADS FLAT_ARRIVAL_LIMIT
                TOP_NETLIST TOP_SPEF BANK_NETLIST BANK_SPEF } {
   if { ![info exists ::env($name)] || [string trim $::env($name)] eq "" } {
     check inputs 0 "$name is not set"
@@ -368,6 +368,14 @@ if { [llength [get_clocks -quiet core_clk]] } {
                      [tcl::mathfunc::max {*}$times]]
   }
   close $arrival
+
+  # The plan budgets the core clock's insertion at the slow corner.
+  if { $corner eq "slow" } {
+    set times [concat {*}[dict values $groups]]
+    set latest [tcl::mathfunc::max {*}$times]
+    check "clock arrival" [expr { [llength $times] > 0 && $latest <= $::env(FLAT_ARRIVAL_LIMIT) }] \
+      [format "latest core_clk register of both levels at %.1f ps, limit %s ps" $latest $::env(FLAT_ARRIVAL_LIMIT)]
+  }
 }
 
 set row [open $report_base.row w]
