@@ -20,6 +20,7 @@ FLAT_CORNERS ?= slow fast
 # the 450 ps output budget keeps its margin, and design review R11 derives
 # 365 ps from that budget.
 FLAT_ARRIVAL_LIMIT ?= 365
+FLAT_PORT_SKEW_LIMIT ?= 50
 
 # Two sessions at a time with two threads each, beside the layout runs
 FLAT_JOBS    ?= 2
@@ -52,7 +53,7 @@ flat-libraries:
 define flat_session
 mkdir -p $(4); \
 FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_REPORTS=$(4) FLAT_THREADS=$(FLAT_THREADS) \
-  FLAT_ARRIVAL_LIMIT=$(FLAT_ARRIVAL_LIMIT) \
+  FLAT_ARRIVAL_LIMIT=$(FLAT_ARRIVAL_LIMIT) FLAT_PORT_SKEW_LIMIT=$(FLAT_PORT_SKEW_LIMIT) \
   FLAT_LIBS="$$(cat $(FLAT_BUILD)/$(2).libs)" \
   TOP_NETLIST=$(FLAT_TOP)/6_final.v TOP_SPEF=$(FLAT_TOP)/6_final.spef \
   BANK_NETLIST=$(FLAT_BANK)/6_final.v BANK_SPEF=$(FLAT_BANK)/6_final.spef $(5) \
@@ -108,9 +109,9 @@ flat-timing: flat-libraries
 
 # The script must fail on a bad input: a copy of the func constraints with
 # core_clk at 500 ps and scan_en misspelt, the bank's SPEF given for the
-# top, a SPEF that is not there, and an arrival limit of 300 ps, which the
-# layout misses. This target passes only when each of them fails, for its
-# own reason.
+# top, a SPEF that is not there, and limits of 300 ps on the clock arrival
+# and 10 ps on the port registers' skew, which the layout misses. This
+# target passes only when each of them fails, for its own reason.
 flat-timing-fault: flat-libraries
 	@rm -rf $(FLAT_FAULT)
 	@mkdir -p $(FLAT_FAULT)
@@ -121,7 +122,7 @@ flat-timing-fault: flat-libraries
 	@$(call flat_session,func,slow,$(FLAT_FAULT)/func_doctored.sdc,$(FLAT_FAULT)/doctored)
 	@$(call flat_session,func,slow,$(FLAT_SDC_DIR)/func.sdc,$(FLAT_FAULT)/swapped,TOP_SPEF=$(FLAT_BANK)/6_final.spef)
 	@$(call flat_session,func,slow,$(FLAT_SDC_DIR)/func.sdc,$(FLAT_FAULT)/missing,TOP_SPEF=$(FLAT_FAULT)/missing.spef)
-	@$(call flat_session,func,slow,$(FLAT_SDC_DIR)/func.sdc,$(FLAT_FAULT)/late,FLAT_ARRIVAL_LIMIT=300)
+	@$(call flat_session,func,slow,$(FLAT_SDC_DIR)/func.sdc,$(FLAT_FAULT)/late,FLAT_ARRIVAL_LIMIT=300 FLAT_PORT_SKEW_LIMIT=10)
 	@test "$$(cat $(FLAT_FAULT)/doctored/func_slow.status)" = 1
 	@grep -q '^FAIL setup: ' $(FLAT_FAULT)/doctored/func_slow.log
 	@grep -q '^FAIL constraints match: .*scan_enable' $(FLAT_FAULT)/doctored/func_slow.log
@@ -131,4 +132,5 @@ flat-timing-fault: flat-libraries
 	@grep -q '^FAIL inputs: .*missing.spef' $(FLAT_FAULT)/missing/func_slow.log
 	@test "$$(cat $(FLAT_FAULT)/late/func_slow.status)" = 1
 	@grep -q '^FAIL clock arrival: ' $(FLAT_FAULT)/late/func_slow.log
+	@grep -q '^FAIL port skew: ' $(FLAT_FAULT)/late/func_slow.log
 	@echo "flat-timing-fault: the script failed on each bad input, as it must"

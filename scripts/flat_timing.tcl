@@ -35,7 +35,7 @@ proc first { items } {
 
 # Inputs
 foreach name { FLAT_MODE FLAT_CORNER FLAT_SDC FLAT_LIBS FLAT_REPORTS FLAT_THREADS FLAT_ARRIVAL_LIMIT
-               TOP_NETLIST TOP_SPEF BANK_NETLIST BANK_SPEF } {
+               FLAT_PORT_SKEW_LIMIT TOP_NETLIST TOP_SPEF BANK_NETLIST BANK_SPEF } {
   if { ![info exists ::env($name)] || [string trim $::env($name)] eq "" } {
     check inputs 0 "$name is not set"
     finish
@@ -368,6 +368,49 @@ if { [llength [get_clocks -quiet core_clk]] } {
                      [tcl::mathfunc::max {*}$times]]
   }
   close $arrival
+
+  # Port registers, those that a data port reaches or that reach one through
+  # logic alone, should sit within 50 ps of their mean arrival, the sign-off's
+  # bar for port skew. The sign-off reads the top's clock trunk at the
+  # minimum wire width, so its own check of this is not taken as final.
+  if { $corner eq "slow" } {
+    set register_of [dict create]
+    dict for { name pin } $sinks {
+      dict set register_of [get_full_name [get_cells -of_objects $pin]] $pin
+    }
+    set port_cells [concat \
+      [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+      [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+    set port_times [dict create]
+    foreach cell $port_cells {
+      set name [get_full_name $cell]
+      if { [dict exists $register_of $name] } {
+        set pin [dict get $register_of $name]
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if { [string is double -strict $early] && [string is double -strict $late] } {
+          dict set port_times $name [expr { ($early + $late) / 2 }]
+        }
+      }
+    }
+    set times [dict values $port_times]
+    if { [llength $times] == 0 } {
+      check "port skew" 0 "no core_clk port register found"
+    } else {
+      set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+      set worst ""
+      set skew 0
+      dict for { name time } $port_times {
+        if { abs($time - $mean) > $skew } {
+          set skew [expr { abs($time - $mean) }]
+          set worst $name
+        }
+      }
+      check "port skew" [expr { $skew <= $::env(FLAT_PORT_SKEW_LIMIT) }] \
+        [format "%d core_clk port registers, mean %.1f ps, %s at %.1f ps from it, limit %s ps" \
+           [llength $times] $mean $worst $skew $::env(FLAT_PORT_SKEW_LIMIT)]
+    }
+  }
 
   # The plan budgets the core clock's insertion at the slow corner.
   if { $corner eq "slow" } {
