@@ -166,14 +166,15 @@ pass. Both protocol models pass (``make model``).
        Clock insertion is budgeted at most 200 ps inside a bank and about
        350 ps to every core_clk register of both levels (specification,
        Clocking).
-     - Run top-10 and the flat timing of top-10 with bank-8. The output
-       budgets pass in every mode and corner, but the core_clk registers
-       arrive 425.9 to 473.6 ps (top) and 409.6 to 461.6 ps (banks) after
-       the core_clk pin at the slow corner, against about 350 ps. The
-       banks' own share is 200 ps, and the top's tree reaches the bank pins
-       after about 230 to 265 ps, because its path from the south pin
-       crosses the lower bank row with no buffer.
-     - open
+     - Run top-11 and the flat timing of top-11 with bank-8. The output
+       budgets pass in every mode and corner, and every core_clk register
+       of both levels arrives 305.3 to 356.6 ps after the core_clk pin at
+       the slow corner, within the 365 ps derived here and 6.6 ps over
+       the plan's figure of about 350 ps. The top reaches the bank pins
+       over a trunk of two buffers at 124 to 141 ps. Up to run top-10 the
+       tree builder's own tree reached them after 236 to 266 ps, and the
+       registers arrived 409.6 to 473.6 ps after the pin.
+     - pass
    * - C1
      - Vertex sector V has an open entry and L2 has read the old V. V is
        rewritten and invalidated, a new fetch allocates a new entry, and

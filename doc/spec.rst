@@ -856,15 +856,37 @@ clock-to-output delay, the pin buffer and the wire, less whatever the
 register's own clock lags the mean. The insertion budgets above keep that
 lag small by keeping the south strip's branches short.
 
-Run top-4 does not meet the 350 ps target. Its top registers arrive 453
-to 494 ps after the core_clk pin (mean 477 ps). The pin with its driving
-cell and the 188 um crossing of the lower bank row, where no row can hold
-a repeater, take about 140 ps before the tree's first branch.
-
 A response could not cross from a bank to the south edge in one cycle and
 still meet that window, so the response crossbar has its spine register.
-The top's tree balances the spine registers to the banks' pin latency plus
-their internal latency, taken from the bank's timing view.
+
+The bank pins are the latest sinks of the top's tree, because each bank
+adds its own tree of up to 200 ps behind its pin. The top therefore takes
+them off the tree builder and drives them from a trunk of five BUFx24
+cells:
+
+- a root buffer beside the core_clk pin, whose wire runs straight up the
+  middle channel between banks 1 and 2, about 225 um to the spine centre;
+- at the spine centre, one buffer for each half of the spine, whose wire
+  runs along the spine and drops to the four bank pins of that half;
+- two tap buffers, one beside the root in the south strip and one at the
+  spine centre, from which the tree builder grows the register trees.
+
+Each bank pin is thus two buffers from the core_clk pin. The channel has
+no rows, so the crossing cannot be repeated, and the trunk's wires run at
+0.16 um on M6 and M7, the first width above the minimum that those layers
+allow, with a fifth of the resistance. The register trees behind the
+clock gates are built first, so that the trees on the taps count their
+latency, and each tap is then delayed by whole buffers until the mean
+arrival of its registers is within half a buffer of the banks' mean
+register arrival, which is the pin's arrival plus the bank view's clock
+tree path.
+
+The router's extraction of run top-11 puts the bank pins 124 to 141 ps
+after the core_clk pin, and the flat timing puts every core_clk register
+of both levels 305 to 357 ps after it at the slow corner. The sign-off's
+extraction reads the trunk's wide wires at the minimum width's
+resistance, which puts the bank pins about 100 ps later at the slow corner
+(see the open items of the README).
 
 With a minimum input delay of zero, an input that reaches its first
 register early needs hold margin only against that register's lag behind

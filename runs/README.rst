@@ -40,4 +40,8 @@ top-8          top    GDS            -47.0     -617.4    8.2            16 befor
 top-9          top    GDS            107.9     0.0       10.5           9 on 9 edges      0    6,059.3          M7 pairs over the bank middles, slew ECO after routing; drop 1.68% (top_layout_7.rst)
 top-10         top    GDS            107.9     0.0       10.5           9 on 9 edges      0    6,059.3          top-9 rebuilt from commit 158cd48, equal to it; sign-off (top_signoff_10.rst)
 release-1      both   sign-off       -         -         -              -                 0    6,059.3          make signoff on a clean clone of c331ffa; SIGNOFF PASS at both levels, top setup +100.6 ps, hold +9.2 ps (release_1.rst)
+top-11a        top    GDS            41.4      0.0       10.1           8 on 8 edges      0    6,004.2          core_clk trunk of three levels, 0.16 um wires; bank pins 172 to 179 ps (top_clock_11.rst)
+top-11b        top    GDS            -0.0      0.0       9.8            -                 0    -                trunk of two levels at 0.288 um; bank pins 138 to 153 ps, dropped (top_clock_11.rst)
+top-11c        top    GDS            35.5      0.0       9.1            11 on 11 edges    0    6,246.7          trunk of two levels at the minimum width; bank pins 174 to 216 ps, dropped (top_clock_11.rst)
+top-11         top    sign-off       73.9      0.0       3.4            13 on 13 edges    0    5,990.0          trunk of two levels, 0.16 um; registers 305 to 357 ps; sign-off fails setup, hold and port skew on its extraction of the trunk, flat timing passes (top_clock_11.rst)
 =============  =====  =============  ========  ========  =============  ================  ===  ===============  =======================================================================================
