@@ -13,6 +13,11 @@ TOP_RESULTS  = $(TOP_BUILD)/results/asap7/tbc_top/base
 TOP_REPORTS  = $(TOP_BUILD)/reports/asap7/tbc_top/base
 TOP_KEYS     = $(TOP_BUILD)/keys
 TOP_SYNTH    = $(TOP_BUILD)/synth
+TOP_ECO      = $(TOP_BUILD)/eco
+
+# The timing ECO reads the sign-off command's own extraction.
+SIGNOFF         ?= signoff
+SIGNOFF_VERSION  = $(shell $(SIGNOFF) --version 2>/dev/null)
 
 # netlist and bank views
 TOP_NETLIST   ?= $(TOP_SYNTH)/tbc_top.v
@@ -21,12 +26,14 @@ BANK_LEF      ?= $(BANK_VIEWS)/tbc_bank.lef
 BANK_GDS      ?= $(BANK_VIEWS)/6_final.gds
 BANK_LIB_SLOW ?= $(BANK_VIEWS)/tbc_bank_slow.lib
 BANK_LIB_FAST ?= $(BANK_VIEWS)/tbc_bank_fast.lib
+BANK_LIB_TYP  ?= $(BANK_VIEWS)/tbc_bank_typ.lib
 BANK_SCAN_DEF ?= $(BANK_VIEWS)/3_1_scan.def
 
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_BUILD) OPENROAD_EXE=$(PNR_EXE) \
   TOP_NETLIST=$(TOP_NETLIST) BANK_LEF=$(BANK_LEF) BANK_GDS=$(BANK_GDS) \
-  BANK_LIB_SLOW=$(BANK_LIB_SLOW) BANK_LIB_FAST=$(BANK_LIB_FAST) BANK_SCAN_DEF=$(BANK_SCAN_DEF)
+  BANK_LIB_SLOW=$(BANK_LIB_SLOW) BANK_LIB_FAST=$(BANK_LIB_FAST) BANK_LIB_TYP=$(BANK_LIB_TYP) \
+  BANK_SCAN_DEF=$(BANK_SCAN_DEF)
 
 TOP_SPACE := $(subst ,, )
 
@@ -76,6 +83,8 @@ TOP_REPORTING            = $(TOP_FLOW)/stage_report.tcl $(TOP_ROOT)/flow/common/
 TOP_SOURCED.4_1_cts      = $(TOP_REPORTING) $(TOP_FLOW)/hold_cells.tcl $(TOP_FLOW)/clock_trunk.tcl \
   $(TOP_FLOW)/outline.tcl
 TOP_SOURCED.5_1_grt      = $(TOP_REPORTING) $(TOP_FLOW)/hold_cells.tcl
+TOP_SOURCED.6_1_fill     = $(TOP_FLOW)/timing_eco.tcl $(TOP_FLOW)/hold_cells.tcl \
+  $(TOP_ROOT)/signoff/tbc_top.toml
 TOP_SOURCED.6_final      = $(TOP_REPORTING)
 
 # Constraints travel beside the databases.
@@ -131,7 +140,10 @@ TOP_SETTINGS.5_1_grt               = GLOBAL_ROUTE_ARGS FASTROUTE_TCL PRE_GLOBAL_
 TOP_SETTINGS.5_2_route             = DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION PRE_DETAIL_ROUTE_TCL \
   POST_DETAIL_ROUTE_TCL SLEW_MARGIN RCX_RULES
 TOP_SETTINGS.5_3_fillcell          = FILL_CELLS
-TOP_SETTINGS.6_1_fill              = USE_FILL FILL_CONFIG
+TOP_SETTINGS.6_1_fill              = USE_FILL FILL_CONFIG TOP_SDC_FILE TYPICAL_LIB_FILES RCX_RULES \
+  CLOCK_DELAY_CELL FILL_CELLS DETAILED_ROUTE_END_ITERATION ECO_HOLD_MARGIN ECO_SETUP_MARGIN \
+  ECO_PORT_SKEW_LIMIT ECO_HOLD_ROUNDS ECO_DELAY_STEPS ECO_SETUP_ARGS
+TOP_TOOLS.6_1_fill                 = signoff
 TOP_SETTINGS.6_final               = PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL STAGE_REPORT_HOLD_BUFFERS
 
 TOP_ALL_SETTINGS = $(sort $(TOP_SETTINGS) $(foreach step,$(TOP_STEPS),$(TOP_SETTINGS.$(step))))
@@ -194,6 +206,7 @@ $(TOP_KEYS)/settings.txt: top-force
 	  if [ -n "$$hashes" ]; then echo "$${line%%:*}#$$hashes"; fi; \
 	done > $@.new
 	@echo "tool: $(PNR_VERSION)" >> $@.new
+	@echo "signoff: $(SIGNOFF_VERSION)" >> $@.new
 	@$(call top_update,$@)
 
 # synthesis key: its settings, the files that they name, script and version
@@ -216,7 +229,7 @@ $(TOP_KEYS)/$(1).key: $(TOP_KEYS)/settings.txt $(TOP_BEFORE.$(1)) top-force
 	@{ echo $(1); \
 	  sha256sum $(foreach script,$(TOP_SCRIPT.$(1)) load util,$(FLOW_HOME)/scripts/$(script).tcl) \
 	    $(TOP_FLOW)/outline.tcl $(TOP_SOURCED.$(1)) $(TOP_BEFORE.$(1)) $(addprefix $(TOP_RESULTS)/,$(TOP_SDC_OF.$(1))); \
-	  grep -E '^($(subst $(TOP_SPACE),|,$(strip tool $(TOP_SETTINGS) $(TOP_SETTINGS.$(1)))))[:#]' $(TOP_KEYS)/settings.txt; \
+	  grep -E '^($(subst $(TOP_SPACE),|,$(strip tool $(TOP_TOOLS.$(1)) $(TOP_SETTINGS) $(TOP_SETTINGS.$(1)))))[:#]' $(TOP_KEYS)/settings.txt; \
 	} | sha256sum > $$@.new
 	@$$(call top_update,$$@)
 endef
@@ -246,7 +259,24 @@ $(eval $(call top_step,4_1_cts,do-4_cts))
 $(eval $(call top_step,5_1_grt))
 $(eval $(call top_step,5_2_route))
 $(eval $(call top_step,5_3_fillcell,do-5_route do-5_route.sdc))
-$(eval $(call top_step,6_1_fill,do-6_1_fill.sdc))
+
+# Density fill, then the timing ECO on the routed top against both the
+# router's and the sign-off's extraction (timing_eco.tcl). The database
+# before the ECO stays as 6_1_fill_routed.odb, beside the DEF from which the
+# sign-off command extracts its parasitics.
+$(TOP_RESULTS)/6_1_fill.odb: $(TOP_KEYS)/6_1_fill.key
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc
+	mv $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill_routed.odb
+	$(TOP_ORFS) 6_1_fill_routed.odb.def
+	mv $(TOP_RESULTS)/6_1_fill_routed.odb.def $(TOP_RESULTS)/6_1_fill_routed.def
+	mkdir -p $(TOP_ECO)
+	cd $(TOP_ROOT) && $(SIGNOFF) run signoff/tbc_top.toml --only parasitics -j 6 \
+	  -D top_build=$(TOP_BUILD) -D top_layout=6_1_fill_routed -D bank_views=$(BANK_VIEWS) \
+	  --out $(TOP_ECO)/signoff > $(TOP_ECO)/signoff.log 2>&1 || { tail -n 20 $(TOP_ECO)/signoff.log; exit 1; }
+	grep -q '^PASS  parasitics' $(TOP_ECO)/signoff.log || { cat $(TOP_ECO)/signoff.log; exit 1; }
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/timing_eco.tcl RUN_LOG_NAME_STEM=6_1_eco \
+	  ECO_INPUT=6_1_fill_routed ECO_OUTPUT=6_1_fill ECO_SIGNOFF_SPEF_DIR=$(TOP_ECO)/signoff/parasitics
+	test -s $(TOP_RESULTS)/6_1_fill.odb
 
 # The final report writes the final database, DEF, netlist and parasitics.
 $(TOP_RESULTS)/6_final.odb: $(TOP_KEYS)/6_final.key

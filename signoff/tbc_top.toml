@@ -9,10 +9,11 @@ design = "designs/tbc_top.json"
 [vars]
 bank_views = "build/tbc_bank/results/asap7/tbc_bank/base"
 top_build = "build/tbc_top"
+top_layout = "6_final"
 
 [files]
 synth = "$top_build/synth/tbc_top.v"
-def = "$top_build/results/asap7/tbc_top/base/6_final.def"
+def = "$top_build/results/asap7/tbc_top/base/$top_layout.def"
 gds = "$top_build/results/asap7/tbc_top/base/6_final.gds"
 
 # modes

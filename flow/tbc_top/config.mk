@@ -9,6 +9,9 @@ export DESIGN_NAME     = tbc_top
 export DESIGN_NICKNAME = tbc_top
 export PLATFORM        = asap7
 
+# options of the router's own
+include $(TOP_ROOT_DIR)/tools/layout.mk
+
 # Fixed thread count, so that runs repeat
 export NUM_CORES = 8
 
@@ -133,7 +136,7 @@ export CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
 export CTS_BUFFERS    = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
                         BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_MAX_SKEW   = 30
-export CTS_ARGS       = -sink_clustering_enable -repair_clock_nets -max_skew $(CTS_MAX_SKEW) \
+export CTS_ARGS       = -sink_clustering_enable -repair_clock_nets $(PNR_CTS_ARGS) \
                         -buf_list {$(CTS_BUFFERS)} -root_buf BUFx24_ASAP7_75t_SL
 export CTS_WIRE_LAYER = M5
 export PRE_CTS_TCL    = $(TOP_FLOW_DIR)/cts_pre.tcl
@@ -163,6 +166,20 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 # Detailed routing, then the slew ECO on extracted parasitics
 export DETAILED_ROUTE_END_ITERATION = 64
 export POST_DETAIL_ROUTE_TCL        = $(TOP_FLOW_DIR)/route_eco.tcl
+
+# Timing ECO after fill, on the router's and the sign-off's extraction at
+# once (timing_eco.tcl). Margins are in ps, and the port-skew bar is the
+# sign-off's 50 ps less a margin. The delay cells are listed with their
+# delay at the fast corner into a light load, shortest first.
+export BANK_LIB_TYP
+export TYPICAL_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(BANK_LIB_TYP)
+export ECO_HOLD_MARGIN     = 10
+export ECO_SETUP_MARGIN    = 10
+export ECO_PORT_SKEW_LIMIT = 45
+export ECO_HOLD_ROUNDS     = 6
+export ECO_SETUP_ARGS      = $(PNR_ECO_SETUP_ARGS)
+export ECO_DELAY_STEPS     = HB1xp67_ASAP7_75t_R 12 HB2xp67_ASAP7_75t_R 18 \
+                             HB3xp67_ASAP7_75t_R 25 HB4xp67_ASAP7_75t_R 32
 
 # Finishing, and the GDS with the banks' own merged in
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
