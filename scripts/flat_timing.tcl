@@ -370,10 +370,12 @@ if { [llength [get_clocks -quiet core_clk]] } {
   close $arrival
 
   # Port registers, those that a data port reaches or that reach one through
-  # logic alone, should sit within 50 ps of their mean arrival, the sign-off's
-  # bar for port skew. The sign-off reads the top's clock trunk at the
-  # minimum wire width, so its own check of this is not taken as final.
+  # logic alone, should sit within 50 ps of the mean register arrival, from
+  # which the port budgets count (the SRAMs left out), as the sign-off
+  # judges port skew.
   if { $corner eq "slow" } {
+    set registers [concat [dict get $groups top] [dict get $groups banks]]
+    set mean [expr { [tcl::mathop::+ {*}$registers] / [llength $registers] }]
     set register_of [dict create]
     dict for { name pin } $sinks {
       dict set register_of [get_full_name [get_cells -of_objects $pin]] $pin
@@ -393,11 +395,9 @@ if { [llength [get_clocks -quiet core_clk]] } {
         }
       }
     }
-    set times [dict values $port_times]
-    if { [llength $times] == 0 } {
+    if { [dict size $port_times] == 0 } {
       check "port skew" 0 "no core_clk port register found"
     } else {
-      set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
       set worst ""
       set skew 0
       dict for { name time } $port_times {
@@ -407,8 +407,8 @@ if { [llength [get_clocks -quiet core_clk]] } {
         }
       }
       check "port skew" [expr { $skew <= $::env(FLAT_PORT_SKEW_LIMIT) }] \
-        [format "%d core_clk port registers, mean %.1f ps, %s at %.1f ps from it, limit %s ps" \
-           [llength $times] $mean $worst $skew $::env(FLAT_PORT_SKEW_LIMIT)]
+        [format "%d core_clk port registers, %s at %.1f ps from the mean register arrival of %.1f ps, limit %s ps" \
+           [dict size $port_times] $worst $skew $mean $::env(FLAT_PORT_SKEW_LIMIT)]
     }
   }
 
