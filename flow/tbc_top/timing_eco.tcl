@@ -88,18 +88,15 @@ proc port_skew { corner } {
   }
   set mean [expr { [tcl::mathop::+ {*}[dict values $registers]] / [dict size $registers] }]
   set ports [get_ports {tp* l2_*}]
-  set early 0.0
-  set late 0.0
+  set offsets {}
   foreach cell [concat [get_fanout -from $ports -endpoints_only -only_cells] \
                   [get_fanin -to $ports -startpoints_only -only_cells]] {
     set name [get_full_name $cell]
     if { [dict exists $registers $name] } {
-      set offset [expr { [dict get $registers $name] - $mean }]
-      set early [expr { min($early, $offset) }]
-      set late [expr { max($late, $offset) }]
+      lappend offsets [expr { [dict get $registers $name] - $mean }]
     }
   }
-  list $mean $early $late
+  list $mean [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]
 }
 
 report_slacks "Before the ECO"
