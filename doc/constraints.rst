@@ -241,24 +241,25 @@ clock pin would otherwise be counted into every arc of the view.
 Status
 ------
 
-On the routed top of run top-11, with the views of bank-8, the sign-off's
-constraint checks (sdc, constrained, exceptions) pass in all four modes,
-and so does the bank's own run with setup and hold. The top's setup, hold
-and port-skew checks fail in the sign-off on its extraction of the core
-clock trunk, whose 0.16 um wires it reads at the minimum width's
-resistance, so that the bank pins and the spine's registers come out
-about 105 ps late at the slow corner. Those misses are listed as 'tool:'
-rows in the pending list (``runs/top_clock_11.rst``). The flat timing of
-the top with all eight bank netlists and parasitics, on the router's
-extraction, passes in every mode at both corners (worst setup +24.3 ps
-inside the banks, worst hold +3.4 ps in shift mode at the fast corner),
-with the core_clk port registers within 23.8 ps of their mean. It found
-one exception, in an earlier run, that named the banks' scan_in pins as
-path ends, which only the block view cuts, and that exception now goes
-through them.
+On the routed top of run top-12, with the views of bank-8, the sign-off's
+constraint and timing checks (sdc, constrained, exceptions, slack, clocks)
+pass in all four modes at all three corners, and so does the bank's own
+run. The sign-off reads the core clock trunk's 0.16 um wires at the
+minimum width's resistance, and the router at their width, so the top's
+last step is a timing ECO that closes setup, hold and port skew on both
+readings (``runs/top_eco_12.rst``). The worst sign-off slack is +7.2 ps of
+setup, on a half-cycle scan path out of a bank, and +10.8 ps of hold, with
+the port registers within 41.5 ps of the mean register arrival. The flat
+timing of the top with all eight bank netlists and parasitics, on the
+router's extraction, passes in every mode at both corners (worst setup
++24.3 ps inside the banks, worst hold +8.7 ps at the fast corner), with
+the core_clk port registers within 15.1 ps of the mean register arrival.
+It found one exception, in an earlier run, that named the banks' scan_in
+pins as path ends, which only the block view cuts, and that exception now
+goes through them.
 
-Every core_clk register of both levels arrives 305.3 to 356.6 ps after
-the core_clk pin at the slow corner, against the plan's about 350 ps
-(design review R11). Up to run top-10 it was 409.6 to 473.6 ps. The port
-budgets hold either way, because the constraints count them from the mean
-arrival of the port registers' clock.
+Every core_clk register of both levels arrives 313.5 to 356.6 ps after
+the core_clk pin at the slow corner in run top-12, against the plan's
+about 350 ps (design review R11). Up to run top-10 it was 409.6 to
+473.6 ps. The port budgets hold either way, because the constraints count
+them from the mean arrival of the clock at its registers.

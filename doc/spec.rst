@@ -882,11 +882,16 @@ register arrival, which is the pin's arrival plus the bank view's clock
 tree path.
 
 The router's extraction of run top-11 puts the bank pins 124 to 141 ps
-after the core_clk pin, and the flat timing puts every core_clk register
-of both levels 305 to 357 ps after it at the slow corner. The sign-off's
-extraction reads the trunk's wide wires at the minimum width's
-resistance, which puts the bank pins about 100 ps later at the slow corner
-(see the open items of the README).
+after the core_clk pin. The sign-off's extraction reads the trunk's wide
+wires at the minimum width's resistance, which puts the bank pins and the
+spine's tap about 105 ps later at the slow corner. The routed top is
+therefore closed on both readings by a timing ECO after fill. It delays
+the south tap by one buffer, so that the strip's port registers stay
+within the port-skew bar of the mean register arrival on the sign-off's
+reading, and pads every hold miss of either reading with delay cells
+while setup stays met on both. With it, the flat timing of run top-12
+puts every core_clk register of both levels 313 to 357 ps after the
+core_clk pin at the slow corner.
 
 With a minimum input delay of zero, an input that reaches its first
 register early needs hold margin only against that register's lag behind
