@@ -75,8 +75,8 @@ difference to the mode files. The sign-off's corners after routing are
 left out above because their parasitics are those from before the ECO.
 The ECO added 194 delay cells (186 in the first round, 8 in the second)
 and one clock buffer, resized 2 cells and routed 385 nets again, with no
-violation left by the router. The whole step takes about 11 minutes, most
-of it in the sign-off command's extraction.
+violation left by the router. The whole step takes about 6 minutes, of
+which the sign-off command's extraction takes 5.
 
 Result
 ------
