@@ -35,3 +35,10 @@ own checks             308 s        188 s        10 of 10 pass
 
 The mutant runs took most of the top's release run (2,512 s of its 55
 minutes beside the bank), and DRC ended it.
+
+CI (``.ci/run``) then passed all seven steps on a fresh clone of commit
+64979c1, which adds only this record, with an empty environment and no
+home folder, in 17 minutes 55 seconds with nothing else running
+(``excerpts/release-4_ci.txt``). The top's bench with its mutants took
+1,074 s, and the bank's flow, equivalence, views and early sign-off were
+done 7.5 minutes in.
