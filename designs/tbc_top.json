@@ -29,7 +29,8 @@
       "+test=mbist",
       "+test=conflict",
       "+test=fill_burst",
-      "+test=replacement"
+      "+test=replacement",
+      "+test=slow_core +core_slowdown=8"
     ]
   },
   "spec": "doc/spec.rst",

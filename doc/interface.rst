@@ -111,6 +111,8 @@ number in ``l2_fill_info[41:40]``. Beat ``n`` carries sector bits
 ``[128n+127:128n]``. The beats of one sector arrive one after another on the
 link, beat 0 first, with no beat of another sector between them. Sectors may
 return in any order.
+The cache reads ``l2_fill_info`` and ``l2_fill_data`` only in a cycle
+with ``l2_fill_valid`` high, so they may hold any value in other cycles.
 
 Top level ports (tbc_top)
 -------------------------

@@ -1038,5 +1038,8 @@ FIGURE hit_latency_max_cycles over hits mixed with misses, fills and
 replays (9 against the limit of 11), and the top bench's workload run
 sends four hits a cycle, first with each port on its own bank and then
 rotating over the banks, and prints FIGURE hit_triangles_per_cycle
-(4.000). The review findings and the runs that cover them are listed in
-Minden-TBC design review.
+(4.000). In every top run L2 drives random values on the beat fields
+while ``l2_fill_valid`` is low, and one run slows the core clock to an
+eighth of its rate, longer than a credit's way back to L2, so that the
+fill FIFO fills to its last place between two reads. The review findings
+and the runs that cover them are listed in Minden-TBC design review.

@@ -14,16 +14,24 @@ module tbc_top_tb;
   bit [63:0] seed;
   tbc_random rng;
   tbc_random l2_rng;
+  tbc_random idle_rng;
+  int        core_slowdown;
 
   bit core_clk;
   bit fabric_clk;
   bit tck;
 
+  // A run may slow the core clock by a whole factor, so that the fill FIFO
+  // between the two asynchronous domains runs full.
   initial begin
+    real core_period;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
+    if (!$value$plusargs("core_slowdown=%d", core_slowdown))
+      core_slowdown = 1;
+    core_period = period_ns * real'(core_slowdown);
     core_clk = 1'b0;
-    forever #(period_ns / 2.0) core_clk = ~core_clk;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
   initial begin
@@ -209,6 +217,7 @@ module tbc_top_tb;
   int        l2_requests;
   int        l2_beats;
   int        fewest_fill_credits;
+  int        full_fabric_cycles;
   longint    l2_last_beat;
   bit        fabric_rst_before;
   longint    fabric_reset_fabric_start;
@@ -610,6 +619,10 @@ module tbc_top_tb;
     l2_req_credit = 1'b0;
     l2_fill_valid = 1'b0;
 
+    // beat fields carry noise while l2_fill_valid is low
+    l2_fill_info = 42'(idle_rng.next());
+    l2_fill_data = {idle_rng.next(), idle_rng.next()};
+
     if (l2_req_valid) l2_receive();
     if (l2_fill_credit) begin
       fill_credits++;
@@ -623,6 +636,7 @@ module tbc_top_tb;
     end
 
     // fill beats, one sector after another
+    if (fill_credits == 0 && (l2_active_on || l2_pending.size() > 0)) full_fabric_cycles++;
     if (l2_pause || fill_credits == 0) return;
     if (!l2_active_on) begin
       foreach (l2_pending[i])
@@ -1558,6 +1572,42 @@ module tbc_top_tb;
     end
   endtask
 
+  // Core clock at an eighth of its rate against the fabric clock. A credit
+  // takes about five fabric cycles to come back, so only a core period
+  // longer than that lets L2 fill the FIFO's last place between two reads.
+  // Misses go first to every bank and then to two banks alone. Every beat
+  // must still reach its sector intact, whichever FIFO word it used.
+  task automatic test_slow_core();
+    if (core_slowdown < 8) fail($sformatf("slow_core runs with +core_slowdown=%0d, 8 or more needed", core_slowdown));
+    warm_up(8'b0010_0100);
+    for (int p = 0; p < 4; p++) begin
+      traffic_on[p] = 1;
+      traffic_rate[p] = 100;
+      warm_share[p] = 20;
+      pool_share[p] = 20;
+      bank_mode[p] = 0;
+      own_bank[p] = p[0] ? 5 : 2;
+      rsp_mode[p] = 1;
+      rsp_rate[p] = 90;
+    end
+    pool_tags = 8;
+    l2_latency_min = 2;
+    l2_latency_max = 20;
+    l2_gap_rate = 0;
+    l2_service_rate = 100;
+    fewest_fill_credits = L2_FILL_CREDITS;
+    full_fabric_cycles = 0;
+    cycles(600);
+    for (int p = 0; p < 4; p++) bank_mode[p] = 1;
+    cycles(900);
+    traffic_off();
+    wait_quiet(20000);
+    $display("slow core: %0d fill beats, L2 out of fill credits for %0d fabric cycles", l2_beats, full_fabric_cycles);
+    if (fewest_fill_credits != 0 || full_fabric_cycles < 200)
+      fail($sformatf("the fill FIFO did not run full: %0d fill credits at least, %0d fabric cycles without one",
+                     fewest_fill_credits, full_fabric_cycles));
+  endtask
+
   // Miss-region entries of one bank whose vertex sectors fall in one vertex
   // set, each with a vertex tag of its own (window 0)
   function automatic void entries_in_set(bit [2:0] bank, bit [4:0] vertex_set, int first_tag, int count,
@@ -1625,6 +1675,7 @@ module tbc_top_tb;
     seed = 64'(seed_value);
     rng = new(seed);
     l2_rng = new(seed ^ 64'h1234);
+    idle_rng = new(seed ^ 64'h5678);
     $display("tbc_top_tb test=%s seed=%0d period_ns=%0.3f", test_name, seed_value, period_ns);
 
     cycle = 0;
@@ -1643,6 +1694,7 @@ module tbc_top_tb;
     l2_requests = 0;
     l2_beats = 0;
     fewest_fill_credits = L2_FILL_CREDITS;
+    full_fabric_cycles = 0;
     l2_last_beat = 0;
     fabric_rst_before = 0;
     fabric_reset_fabric_start = 0;
@@ -1711,6 +1763,7 @@ module tbc_top_tb;
       "conflict":     test_conflict();
       "fill_burst":   test_fill_burst();
       "replacement":  test_replacement();
+      "slow_core":    test_slow_core();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish();
