@@ -48,4 +48,5 @@ release-2      both   sign-off       -         -         -              -       
 top-12         top    sign-off       58.4      0.0       12.1           -                 0    6,008.1          timing ECO on top-11's routed database against the router's and the sign-off's extraction; sign-off timing groups pass, setup +7.2 ps, hold +10.8 ps, port skew 41.5 ps (top_eco_12.rst)
 release-3      both   sign-off       -         -         -              -                 0    6,008.1          make signoff on a clean clone of 6c0e787, equal to bank-8 and top-12; SIGNOFF PASS at both levels, top setup +7.2 ps, hold +10.8 ps, own checks 10 of 10 (release_3.rst)
 release-4      both   sign-off       -         -         -              -                 0    6,008.1          make signoff in a checkout of 3370ac4 on a rebuilt machine, then --release at both levels; SIGNOFF PASS at both levels, figures equal to release-3 (release_4.rst)
+release-5      both   sign-off       -         -         -              -                 0    6,008.1          make signoff at f6ddef5 on a replaced machine, then --release at 95cf63d with the slow_core bench run; SIGNOFF PASS at both levels, top mutants 27 of 30 (release_5.rst)
 =============  =====  =============  ========  ========  =============  ================  ===  ===============  =======================================================================================
