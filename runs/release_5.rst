@@ -88,6 +88,16 @@ VSS. Setup and hold slack are those of release-3: setup +39.9 ps in the
 bank and +7.2 ps at the top, hold +3.5 and +10.8 ps. The verdict lines are in ``excerpts/release-5_tbc_bank.txt``
 and ``excerpts/release-5_tbc_top.txt``.
 
+CI
+--
+
+``.ci/run`` passed all seven steps on a fresh clone of commit fb037db,
+which adds this record's first version, with an empty environment and no
+home folder, in 19 minutes 24 seconds with nothing else running
+(``excerpts/release-5_ci.txt``). The top's bench with its mutants took
+1,163 s, against 1,074 s in release-4, so CI is now within 36 seconds of
+its 20-minute aim.
+
 What was not run
 ----------------
 
