@@ -38,10 +38,14 @@ model:
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 BENCH_JOBS   ?= 6
 
+# The top's bench runs longest in CI, where the layout steps take eight
+# cores, so it gets the seven that are left.
+BENCH_JOBS_top ?= 7
+
 bench: bench-bank bench-top
 
 bench-bank bench-top: bench-%:
-	cd $(ROOT) && $(SIGNOFF) run signoff/tbc_$*.toml --only $(BENCH_CHECKS) -j $(BENCH_JOBS) --out $(CI_BUILD)/bench/tbc_$*
+	cd $(ROOT) && $(SIGNOFF) run signoff/tbc_$*.toml --only $(BENCH_CHECKS) -j $(or $(BENCH_JOBS_$*),$(BENCH_JOBS)) --out $(CI_BUILD)/bench/tbc_$*
 
 # Bank flow of CI, through placement, in a build folder of its own
 CI_BANK_BUILD   = $(CI_BUILD)/tbc_bank
@@ -152,7 +156,7 @@ endef
 SUBMAKE = $(MAKE) --no-print-directory
 
 # CI: the benches run beside the layout steps, CI_PARALLEL steps at a time.
-# Each bench takes BENCH_JOBS cores, and the layout steps up to eight.
+# Each bench takes its BENCH_JOBS cores, and the layout steps up to eight.
 CI_PARALLEL ?= 3
 CI_STEPS = flow bench-bank bench-top equiv early-bank bank-views early-top
 
