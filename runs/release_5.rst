@@ -95,8 +95,11 @@ CI
 which adds this record's first version, with an empty environment and no
 home folder, in 19 minutes 24 seconds with nothing else running
 (``excerpts/release-5_ci.txt``). The top's bench with its mutants took
-1,163 s, against 1,074 s in release-4, so CI is now within 36 seconds of
-its 20-minute aim.
+1,163 s, against 1,074 s in release-4, so CI came within 36 seconds of
+its 20-minute aim. The top's bench had six cores, while the layout steps,
+which end about ten minutes in, had eight. Commit 7902be8 gives it seven,
+and CI on a fresh clone of that commit then passed in 17 minutes 17
+seconds, with the top's bench at 1,037 s (``excerpts/release-5_ci7.txt``).
 
 What was not run
 ----------------
