@@ -6,10 +6,12 @@
 # levels down a tree balanced for skew, 230 to 265 ps from the pin. The
 # bank pins are the latest sinks, because each bank adds its own tree, so
 # they get the shortest path: one buffer at the pin, a wire straight up the
-# middle channel, and one buffer at the spine centre for each half of the
-# spine, whose wire passes every bank pin of that half. Two more buffers,
-# one at each end of the channel wire, are the taps from which the tree
-# builder grows the register trees.
+# middle channel, and one buffer at the spine centre for each column of
+# banks, whose wire reaches the pins of the lower and the upper bank. With
+# one buffer for each half of the spine, the far column's pins also paid
+# for the near column's wire. Two more buffers, one at each end of the
+# channel wire, are the taps from which the tree builder grows the
+# register trees.
 
 source [file join [file dirname [info script]] outline.tcl]
 
@@ -85,12 +87,15 @@ proc move_sinks { iterms net } {
 
 set trunk_net [trunk_buffer clock_trunk_root $pin_x $strip_y $port_net core_clk_trunk]
 set south_net [trunk_buffer clock_trunk_south [expr { $pin_x + 3.0 }] $strip_y $trunk_net core_clk_south]
-set west_net [trunk_buffer clock_trunk_west [expr { $pin_x - 3.0 }] $spine_y $trunk_net core_clk_west]
-set east_net [trunk_buffer clock_trunk_east $pin_x $spine_y $trunk_net core_clk_east]
-set registers_net [trunk_buffer clock_trunk_registers [expr { $pin_x + 3.0 }] $spine_y $trunk_net core_clk_registers]
+set column_nets {}
+foreach column { 0 1 2 3 } {
+  lappend column_nets [trunk_buffer clock_trunk_column$column [expr { $pin_x + 3.0 * ($column - 2) }] \
+                         $spine_y $trunk_net core_clk_column$column]
+}
+set registers_net [trunk_buffer clock_trunk_registers [expr { $pin_x + 6.0 }] $spine_y $trunk_net core_clk_registers]
 foreach iterm $bank_pins {
   regexp {u_bank([0-7])$} [[$iterm getInst] getName] -> index
-  move_sinks [list $iterm] [expr { $index % 4 < 2 ? $west_net : $east_net }]
+  move_sinks [list $iterm] [lindex $column_nets [expr { $index % 4 }]]
 }
 move_sinks $south_sinks $south_net
 move_sinks $spine_sinks $registers_net

@@ -169,17 +169,25 @@ export POST_DETAIL_ROUTE_TCL        = $(TOP_FLOW_DIR)/route_eco.tcl
 
 # Timing ECO after fill, on the router's and the sign-off's extraction at
 # once (timing_eco.tcl). Margins are in ps, and the port-skew bar is the
-# sign-off's 50 ps less a margin. The delay cells are listed with their
-# delay at the fast corner into a light load, shortest first.
+# sign-off's 50 ps less a margin. The hold margin is 15 ps, because the
+# sign-off's own reading of the scan inputs into the bank pins, taken after
+# the ECO's routing, came out 7 ps under the ECO's estimate. The delay
+# cells are listed with their delay at the fast corner into a light load,
+# shortest first.
 export BANK_LIB_TYP
 export TYPICAL_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(BANK_LIB_TYP)
-export ECO_HOLD_MARGIN     = 10
+export ECO_HOLD_MARGIN     = 15
 export ECO_SETUP_MARGIN    = 10
 export ECO_PORT_SKEW_LIMIT = 45
 export ECO_HOLD_ROUNDS     = 6
 export ECO_SETUP_ARGS      = $(PNR_ECO_SETUP_ARGS)
 export ECO_DELAY_STEPS     = HB1xp67_ASAP7_75t_R 12 HB2xp67_ASAP7_75t_R 18 \
                              HB3xp67_ASAP7_75t_R 25 HB4xp67_ASAP7_75t_R 32
+
+# Cells for the south tap's buffer, from 6 to 17 ps slower than the trunk's
+# own at the slow corner, in that order
+export ECO_SOUTH_TAP_CELLS = BUFx24_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R \
+                             BUFx24_ASAP7_75t_R
 
 # Finishing, and the GDS with the banks' own merged in
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl

@@ -111,23 +111,43 @@ foreach inst [$block getInsts] {
 
 # South tap
 # The port registers sit in the south strip, on the tap beside the root.
-# With the trunk read at the minimum width, the spine's registers pull the
-# mean arrival, from which the port budgets count, up to 50 ps past them.
-# One delay cell after the south tap brings them back by about 20 ps, which
-# the router's extraction affords, because it puts them 2 to 24 ps before
-# the mean.
+# With the trunk read at the minimum width, the spine's registers and the
+# banks pull the mean arrival, from which the port budgets count, up to
+# 50 ps past them. The tap's buffer is swapped for the first of a list of
+# slower cells that brings them back within the limit, so that the strip
+# moves no later than it must on the router's extraction, where it already
+# sits after the mean. A whole delay cell after the tap is the last resort.
 lassign [port_skew signoff_slow] mean early late
 utl::info FLW 990 [format "Port registers on the sign-off's parasitics: %.1f to %.1f ps from the mean of %.1f ps." \
   $early $late $mean]
 if { $early < -$skew_limit } {
-  set tap [get_pins -of_objects [get_nets core_clk_south] -filter "direction == input"]
-  set location [[$block findInst [get_full_name [get_cells -of_objects $tap]]] getLocation]
-  insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins $tap \
-    -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
-    -buffer_name core_clk_south_eco -net_name core_clk_south_eco
-  lassign [port_skew signoff_slow] mean early late
-  utl::info FLW 991 [format "South tap delayed: port registers %.1f to %.1f ps from the mean of %.1f ps." \
-    $early $late $mean]
+  set tap_driver [get_cells -of_objects [get_pins -of_objects [get_nets core_clk_south] -filter "direction == output"]]
+  set tap_inst [$block findInst [get_full_name $tap_driver]]
+  set tap_cell [[$tap_inst getMaster] getName]
+  foreach cell $::env(ECO_SOUTH_TAP_CELLS) {
+    $tap_inst setDoNotTouch 0
+    replace_cell $tap_driver $cell
+    $tap_inst setDoNotTouch 1
+    lassign [port_skew signoff_slow] mean early late
+    utl::info FLW 996 [format "South tap as %s: port registers %.1f to %.1f ps from the mean of %.1f ps." \
+      $cell $early $late $mean]
+    if { $early >= -$skew_limit } {
+      break
+    }
+  }
+  if { $early < -$skew_limit } {
+    $tap_inst setDoNotTouch 0
+    replace_cell $tap_driver $tap_cell
+    $tap_inst setDoNotTouch 1
+    set tap [get_pins -of_objects [get_nets core_clk_south] -filter "direction == input"]
+    set location [[$block findInst [get_full_name [get_cells -of_objects $tap]]] getLocation]
+    insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins $tap \
+      -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+      -buffer_name core_clk_south_eco -net_name core_clk_south_eco
+    lassign [port_skew signoff_slow] mean early late
+    utl::info FLW 991 [format "South tap delayed: port registers %.1f to %.1f ps from the mean of %.1f ps." \
+      $early $late $mean]
+  }
 }
 report_slacks "After the south tap"
 
@@ -193,8 +213,19 @@ for { set round 1 } { $round <= $::env(ECO_HOLD_ROUNDS) } { incr round } {
         break
       }
     }
+    # Lockup latches are dont_touch, so that repair keeps them DLLx1, and
+    # are released for the insertion only.
+    set term [[ord::get_db_block] findITerm [get_full_name $pin]]
+    set inst [expr { $term eq "NULL" ? "NULL" : [$term getInst] }]
+    set kept [expr { $inst ne "NULL" && [$inst isDoNotTouch] }]
+    if { $kept } {
+      $inst setDoNotTouch 0
+    }
     set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -location [pin_location $pin] \
                   -buffer_name hold_eco -net_name hold_eco]
+    if { $kept } {
+      $inst setDoNotTouch 1
+    }
     set setup [get_property $pin slack_max]
     if { $setup < $setup_margin } {
       remove_buffers [get_full_name $buffer]
