@@ -241,25 +241,26 @@ clock pin would otherwise be counted into every arc of the view.
 Status
 ------
 
-On the routed top of run top-12, with the views of bank-8, the sign-off's
+On the routed top of run top-13, with the views of bank-8, the sign-off's
 constraint and timing checks (sdc, constrained, exceptions, slack, clocks)
 pass in all four modes at all three corners, and so does the bank's own
 run. The sign-off reads the core clock trunk's 0.16 um wires at the
 minimum width's resistance, and the router at their width, so the top's
 last step is a timing ECO that closes setup, hold and port skew on both
-readings (``runs/top_eco_12.rst``). The worst sign-off slack is +7.2 ps of
-setup, on a half-cycle scan path out of a bank, and +10.8 ps of hold, with
-the port registers within 41.5 ps of the mean register arrival. The flat
-timing of the top with all eight bank netlists and parasitics, on the
-router's extraction, passes in every mode at both corners (worst setup
-+24.3 ps inside the banks, worst hold +8.7 ps at the fast corner), with
-the core_clk port registers within 15.1 ps of the mean register arrival.
+readings (``runs/top_eco_12.rst``, ``runs/top_clock_13.rst``). The worst
+sign-off slack is +8.8 ps of setup, on a half-cycle scan path out of a
+bank, and +8.3 ps of hold, with the port registers within 43.5 ps of the
+mean register arrival. The flat timing of the top with all eight bank
+netlists and parasitics, on the router's extraction, passes in every mode
+at both corners (worst setup +24.3 ps inside the banks, worst hold
++8.7 ps at the fast corner), with the core_clk port registers within
+16.9 ps of the mean register arrival.
 It found one exception, in an earlier run, that named the banks' scan_in
 pins as path ends, which only the block view cuts, and that exception now
 goes through them.
 
-Every core_clk register of both levels arrives 313.5 to 356.6 ps after
-the core_clk pin at the slow corner in run top-12, against the plan's
-about 350 ps (design review R11). Up to run top-10 it was 409.6 to
-473.6 ps. The port budgets hold either way, because the constraints count
+Every core_clk register of both levels arrives 299.1 to 347.6 ps after
+the core_clk pin at the slow corner in run top-13, within the plan's
+about 350 ps (design review R11). It was 313.5 to 356.6 ps in run top-12,
+and 409.6 to 473.6 ps up to run top-10. The port budgets hold either way, because the constraints count
 them from the mean arrival of the clock at its registers.

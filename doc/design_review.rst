@@ -166,14 +166,14 @@ pass. Both protocol models pass (``make model``).
        Clock insertion is budgeted at most 200 ps inside a bank and about
        350 ps to every core_clk register of both levels (specification,
        Clocking).
-     - Runs top-11 and top-12 and the flat timing of top-12 with bank-8.
+     - Runs top-11 to top-13 and the flat timing of top-13 with bank-8.
        The output budgets pass in every mode and corner, and every
-       core_clk register of both levels arrives 313.5 to 356.6 ps after
+       core_clk register of both levels arrives 299.1 to 347.6 ps after
        the core_clk pin at the slow corner, within the 365 ps derived here
-       and 6.6 ps over the plan's figure of about 350 ps. The top reaches
-       the bank pins over a trunk of two buffers at 124 to 141 ps. Up to
-       run top-10 the tree builder's own tree reached them after 236 to
-       266 ps, and the registers arrived 409.6 to 473.6 ps after the pin.
+       and the plan's figure of about 350 ps. The top reaches the bank
+       pins over a trunk of two buffers at 115 to 135 ps. Up to run top-10
+       the tree builder's own tree reached them after 236 to 266 ps, and
+       the registers arrived 409.6 to 473.6 ps after the pin.
      - pass
    * - C1
      - Vertex sector V has an open entry and L2 has read the old V. V is

@@ -861,15 +861,21 @@ still meet that window, so the response crossbar has its spine register.
 
 The bank pins are the latest sinks of the top's tree, because each bank
 adds its own tree of up to 200 ps behind its pin. The top therefore takes
-them off the tree builder and drives them from a trunk of five BUFx24
+them off the tree builder and drives them from a trunk of seven BUFx24
 cells:
 
 - a root buffer beside the core_clk pin, whose wire runs straight up the
   middle channel between banks 1 and 2, about 225 um to the spine centre;
-- at the spine centre, one buffer for each half of the spine, whose wire
-  runs along the spine and drops to the four bank pins of that half;
+- at the spine centre, one buffer for each column of banks, whose wire
+  runs along the spine to that column and drops to the pins of its lower
+  and upper bank;
 - two tap buffers, one beside the root in the south strip and one at the
   spine centre, from which the tree builder grows the register trees.
+
+A column's wire carries only its own two pins. With one buffer for each
+half of the spine, the far column's pins were also charged through the
+near column's wire, and reached their banks 16 ps later and with a slew
+of up to 121 ps.
 
 Each bank pin is thus two buffers from the core_clk pin. The channel has
 no rows, so the crossing cannot be repeated, and the trunk's wires run at
@@ -881,17 +887,17 @@ arrival of its registers is within half a buffer of the banks' mean
 register arrival, which is the pin's arrival plus the bank view's clock
 tree path.
 
-The router's extraction of run top-11 puts the bank pins 124 to 141 ps
+The router's extraction of run top-13 puts the bank pins 115 to 135 ps
 after the core_clk pin. The sign-off's extraction reads the trunk's wide
 wires at the minimum width's resistance, which puts the bank pins and the
-spine's tap about 105 ps later at the slow corner. The routed top is
-therefore closed on both readings by a timing ECO after fill. It delays
-the south tap by one buffer, so that the strip's port registers stay
-within the port-skew bar of the mean register arrival on the sign-off's
-reading, and pads every hold miss of either reading with delay cells
-while setup stays met on both. With it, the flat timing of run top-12
-puts every core_clk register of both levels 313 to 357 ps after the
-core_clk pin at the slow corner.
+spine's tap about 100 ps later at the slow corner. The routed top is
+therefore closed on both readings by a timing ECO after fill. It swaps
+the south tap's buffer for a slower cell, just enough that the strip's
+port registers stay within the port-skew bar of the mean register
+arrival on the sign-off's reading, and pads every hold miss of either
+reading with delay cells while setup stays met on both. With it, the
+flat timing of run top-13 puts every core_clk register of both levels
+299 to 348 ps after the core_clk pin at the slow corner.
 
 With a minimum input delay of zero, an input that reaches its first
 register early needs hold margin only against that register's lag behind
