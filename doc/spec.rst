@@ -872,10 +872,8 @@ cells:
 - two tap buffers, one beside the root in the south strip and one at the
   spine centre, from which the tree builder grows the register trees.
 
-A column's wire carries only its own two pins. With one buffer for each
-half of the spine, the far column's pins were also charged through the
-near column's wire, and reached their banks 16 ps later and with a slew
-of up to 121 ps.
+A column's wire carries only its own two pins, so the pins of the outer
+columns are not charged through the wire to the inner ones.
 
 Each bank pin is thus two buffers from the core_clk pin. The channel has
 no rows, so the crossing cannot be repeated, and the trunk's wires run at

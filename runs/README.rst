@@ -49,4 +49,8 @@ top-12         top    sign-off       58.4      0.0       12.1           -       
 release-3      both   sign-off       -         -         -              -                 0    6,008.1          make signoff on a clean clone of 6c0e787, equal to bank-8 and top-12; SIGNOFF PASS at both levels, top setup +7.2 ps, hold +10.8 ps, own checks 10 of 10 (release_3.rst)
 release-4      both   sign-off       -         -         -              -                 0    6,008.1          make signoff in a checkout of 3370ac4 on a rebuilt machine, then --release at both levels; SIGNOFF PASS at both levels, figures equal to release-3 (release_4.rst)
 release-5      both   sign-off       -         -         -              -                 0    6,008.1          make signoff at f6ddef5 on a replaced machine, then --release at 95cf63d with the slow_core bench run; SIGNOFF PASS at both levels, top mutants 27 of 30 (release_5.rst)
+top-13a        top    GDS            69.4      0.0       10.4           1 on 1 edge       0    5,954.6          a trunk buffer for each bank column; banks within 348.1 ps, south strip to 353.7 ps behind the ECO's delay buffer (top_clock_13.rst)
+top-13b        top    sign-off       69.4      0.0       10.4           1 on 1 edge       0    5,954.3          south tap swapped to BUFx12f (RVT) by the ECO; registers within 347.6 ps; sign-off setup +8.8 ps, hold +3.8 ps (top_clock_13.rst)
+top-13         top    sign-off       43.8      0.0       15.0           1 on 1 edge       0    5,957.9          ECO hold margin 15 ps; sign-off setup +8.8 ps, hold +8.3 ps, port skew 43.5 ps (top_clock_13.rst)
+release-6      both   sign-off       -         -         -              -                 0    5,957.9          make signoff on a clean clone of d35e07d, equal to bank-8 and top-13, then --release at 29ec082; SIGNOFF PASS at both levels (release_6.rst)
 =============  =====  =============  ========  ========  =============  ================  ===  ===============  =======================================================================================

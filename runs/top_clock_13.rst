@@ -59,7 +59,7 @@ top-13a                  column buffers, ECO as before                       The
                                                                              ECO now releases a latch for the insertion only.
                                                                              Then: bank pins 115.7 to 135.3 ps, banks' registers
                                                                              up to 348.1 ps, south strip up to 353.7 ps.
-top-13b                  and the south tap swapped to BUFx12f (RVT)           every register within 347.6 ps; sign-off setup
+top-13b                  and the south tap swapped to BUFx12f (RVT)          every register within 347.6 ps; sign-off setup
                                                                              +8.8 ps, hold +3.8 ps, port skew 43.5 ps
 top-13                   and the ECO's hold margin at 15 ps                  sign-off setup +8.8 ps, hold +8.3 ps
 =======================  ==================================================  ==================================================
@@ -100,6 +100,7 @@ sign-off setup, hold, port skew        +7.2, +10.8, 41.5 ps         +8.8, +8.3, 
 cells (taps and fill left out)         38,362, 6,008.1 um2          37,735, 5,957.9 um2
 hold buffers                           1,522, 1.7% of cell area     1,953, 2.2% of cell area
 SLVT share                             9.1%                         9.4%
+global route, edges over capacity      13, one track each           1, one track (M4)
 router violations                      0                            0
 =====================================  ===========================  ===========================
 
