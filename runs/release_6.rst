@@ -31,10 +31,10 @@ Sign-off with the release bars
 The sign-off command then ran whole on each level with ``--release`` at
 commit 29ec082, which adds this run's ``signoff.csv``, on the same build,
 the bank at ``-j 6`` beside the top at ``-j 8`` (14 and 56 minutes).
-The first start of both runs, in a clone whose parent folder held no
-lock, reported the lock check as not applicable. It was stopped, and both
-runs were started again beside the locked limits, where the lock check
-passed::
+At the first start, in a clone whose parent folder held no lock, both
+runs reported the lock check as not applicable. The bank's finished with
+SIGNOFF PASS and the top's was stopped, and both were started again
+beside the locked limits, where the lock check passed::
 
     SIGNOFF PASS tbc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS tbc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
@@ -59,6 +59,15 @@ mutants, all and control               27 of 30, 17 of 20   27 of 30, 17 of 20
 
 The mutant check drew the same survivors as in release-5 (top 5, 6, 21,
 90, 96 and 98, bank 105), and the analysis in ``release_5.rst`` stands.
+
+CI
+--
+
+``.ci/run`` passed all seven steps on a fresh clone of commit a29a107,
+which adds this record's first version, with an empty environment and no
+home folder, in 17 minutes 37 seconds with nothing else running
+(``excerpts/release-6_ci.txt``). The top's bench with its mutants took
+1,057 s at seven cores.
 
 What was not run
 ----------------
