@@ -330,11 +330,19 @@ head of the fill FIFO until its bank is ready, and the later beats of the
 sector follow without a handshake. A bank therefore never drops a sector
 for want of a buffer.
 
-Three buffers keep up with the link. In the bank testbench (run
-fill_order) a stream of back-to-back vertex sectors is taken at 4.55 core
-cycles a sector, from one beat 0 to the next, and the run requires 5.0 or
-less. The link itself delivers one vertex sector every 5 core cycles (four
-beats of 1.25 ns).
+Three buffers keep up with the link for vertex sectors. In the bank
+testbench (run fill_order) a stream of back-to-back vertex sectors is taken
+at 4.55 core cycles a sector, from one beat 0 to the next, and the run
+requires 5.0 or less. The link itself delivers one vertex sector every 5
+core cycles (four beats of 1.25 ns).
+
+Index sectors come faster than a bank can take them. Once a burst has
+settled, a buffer comes free again 12 cycles after its beat 0, so a bank
+takes back-to-back index sectors at three every 12 core cycles,
+against the link's one every 2.5 cycles. A run of index fills to one bank
+therefore fills the fill FIFO, and L2 waits for credits. The fill_order run
+sends a burst of 12 index sectors, which is taken at 3.91 cycles a sector
+from the first beat 0 to the last, and requires 4.0 or less.
 
 Fill ops
 ~~~~~~~~

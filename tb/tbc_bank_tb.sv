@@ -1991,6 +1991,36 @@ module tbc_bank_tb;
       $display("back-to-back vertex sectors: %0.2f cycles a sector", interval);
       if (interval > 5.0) fail($sformatf("vertex sectors taken every %0.2f cycles, slower than the link", interval));
     end
+
+    // Back-to-back index sectors come faster than the bank takes them. With
+    // its buffers in use the bank settles at three sectors every 12 cycles.
+    hold_new_fills = 1;
+    fetches = 0;
+    for (int tag = 4000; fetches < MERGE_ENTRIES; tag++) begin
+      index_only(tag, 5'(fetches), ia, triangle, found);
+      if (found) begin
+        queue_fetch(2'(fetches % 4), ia, triangle);
+        fetches++;
+      end
+    end
+    found = 0;
+    for (int i = 0; i < 2000 && !found; i++) begin
+      found = l2_pending.size() == fetches;
+      cycles(1);
+    end
+    if (!found) fail($sformatf("%0d of %0d index fill requests", l2_pending.size(), fetches));
+    sector_starts.delete();
+    recording_starts = 1;
+    release_held();
+    hold_new_fills = 0;
+    wait_quiet(3000);
+    recording_starts = 0;
+    if (sector_starts.size() != fetches) fail($sformatf("%0d of %0d index sectors sent", sector_starts.size(), fetches));
+    else begin
+      interval = real'(sector_starts[fetches - 1] - sector_starts[0]) / real'(fetches - 1);
+      $display("back-to-back index sectors: %0.2f cycles a sector", interval);
+      if (interval > 4.0) fail($sformatf("index sectors taken every %0.2f cycles, slower than 4.0", interval));
+    end
     window_knob = 7'd0;
     cycles(20);
   endtask
