@@ -277,6 +277,11 @@ presented in cycle t. The later beats of the sector follow beat 0 without a
 handshake and are always accepted. fill_ready is low during reset, while
 fill_link_up is low and while bist_mode is high.
 
+A beat presented in cycle t is taken only if fill_link_up is high in
+cycles t and t+1. A sector that loses its last beat this way is not
+installed, and its entry is sent again once the link is up, as is every
+entry still waiting for its sector.
+
 While beat 0 waits for its bank, the beats of other banks behind it in the
 fill FIFO wait too. The wait is short, because fill ops take the first
 issue slot in a bank and free their buffers in a fixed number of cycles.

@@ -342,7 +342,11 @@ takes back-to-back index sectors at three every 12 core cycles,
 against the link's one every 2.5 cycles. A run of index fills to one bank
 therefore fills the fill FIFO, and L2 waits for credits. The fill_order run
 sends a burst of 12 index sectors, which is taken at 3.91 cycles a sector
-from the first beat 0 to the last, and requires 4.0 or less.
+from the first beat 0 to the last, and requires 4.0 or less. The top
+bench's fill_burst run sends such a burst into each bank in turn and times
+it by the fill credits that the core side returns, one for each beat that
+it takes from the fill FIFO. It measures 3.91 or 4.09 cycles a sector and
+requires 4.2 or less, which leaves room for the credits' clock crossing.
 
 Fill ops
 ~~~~~~~~

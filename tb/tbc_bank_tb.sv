@@ -173,6 +173,10 @@ module tbc_bank_tb;
   longint     window_changed;
   longint     install_index[bit [29:0]];
   longint     install_vertex[bit [26:0]];
+  bit         undo_valid;
+  residency_t undo_residency;
+  bit         undo_installed;
+  longint     undo_install_cycle;
 
   // residency of tag-0 style single-way sets
   residency_t index_residency[32];
@@ -603,7 +607,35 @@ module tbc_bank_tb;
   endfunction
 
   function automatic void complete_sector(sector_t sector);
-    if (gen_known && sector.gen == current_gen) record_install(sector);
+    undo_valid = 0;
+    if (gen_known && sector.gen == current_gen) begin
+      undo_valid = 1;
+      if (sector.kind) begin
+        undo_residency = vertex_residency[sector.addr[4:0]];
+        undo_installed = install_vertex.exists(sector.addr[26:0]);
+        if (undo_installed) undo_install_cycle = install_vertex[sector.addr[26:0]];
+      end else begin
+        undo_residency = index_residency[sector.addr[7:3]];
+        undo_installed = install_index.exists({sector.addr[29:3], BANK});
+        if (undo_installed) undo_install_cycle = install_index[{sector.addr[29:3], BANK}];
+      end
+      record_install(sector);
+    end
+  endfunction
+
+  // The last sector never reached the bank: take back its install
+  function automatic void undo_install(sector_t sector);
+    if (!undo_valid) return;
+    undo_valid = 0;
+    if (sector.kind) begin
+      vertex_residency[sector.addr[4:0]] = undo_residency;
+      if (undo_installed) install_vertex[sector.addr[26:0]] = undo_install_cycle;
+      else install_vertex.delete(sector.addr[26:0]);
+    end else begin
+      index_residency[sector.addr[7:3]] = undo_residency;
+      if (undo_installed) install_index[{sector.addr[29:3], BANK}] = undo_install_cycle;
+      else install_index.delete({sector.addr[29:3], BANK});
+    end
   endfunction
 
   function automatic void drive_fill();
@@ -683,6 +715,14 @@ module tbc_bank_tb;
     last_sent.delete();
     foreach (l2_pending[i]) dropped.push_back(l2_pending[i]);
     if (active_on) dropped.push_back(active);
+
+    // A beat is taken only if fill_link_up is high in its cycle and the
+    // next, so a sector whose last beat came just before the link went down
+    // is lost and its entry is sent again.
+    if (sector_end_cycle == cycle - 1) begin
+      dropped.push_back(sector_end);
+      undo_install(sector_end);
+    end
     l2_pending.delete();
     active_on = 0;
   endfunction

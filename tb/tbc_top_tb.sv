@@ -217,6 +217,8 @@ module tbc_top_tb;
   int        l2_requests;
   int        l2_beats;
   int        fewest_fill_credits;
+  bit        recording_starts;
+  longint    credit_cycles[$];
   int        full_fabric_cycles;
   longint    l2_last_beat;
   bit        fabric_rst_before;
@@ -625,6 +627,7 @@ module tbc_top_tb;
 
     if (l2_req_valid) l2_receive();
     if (l2_fill_credit) begin
+      if (recording_starts) credit_cycles.push_back(cycle);
       fill_credits++;
       if (fill_credits > L2_FILL_CREDITS) fail("fill credit returned beyond the fill FIFO");
     end
@@ -692,7 +695,9 @@ module tbc_top_tb;
         if (!port_open[p]) fail($sformatf("tp%0d_req_ready still low 16 cycles after core reset", p));
     if (!core_in_reset && !req_ready[0] && !req_ready[1] && !req_ready[2] && !req_ready[3]) begin
       closed_run++;
-      if (closed_run == 200) ports_closed_at = cycle;
+      // The first closing after MBIST_RUN is the BIST's. Traffic that misses
+      // on every bank afterwards can close the ports again.
+      if (closed_run == 200 && ports_closed_at < 0) ports_closed_at = cycle;
     end else closed_run = 0;
     for (int p = 0; p < 4; p++) drive_port(2'(p));
     if (checks_on && outstanding.size() > 0 && cycle - last_progress > STALL_LIMIT) begin
@@ -1079,18 +1084,31 @@ module tbc_top_tb;
   // one response port stopped for a few thousand cycles
   task automatic test_port_stall();
     int  beats_before;
-    int  others_before[4];
+    int  others_before;
+    int  open_beats;
+    int  open_responses;
+    int  stalled_beats;
+    int  stalled_responses;
 
     warm_up(8'hFF);
     for (int p = 0; p < 4; p++) begin
       traffic_on[p] = 1;
       warm_share[p] = 70;
       pool_share[p] = 25;
-      port_last_response[p] = cycle;
-      others_before[p] = port_responses[p];
     end
+
+    // The same traffic first with port 0 taking responses. This traffic is
+    // limited by the fill link, so a stopped port must not slow the others.
+    beats_before = l2_beats;
+    others_before = port_responses[1] + port_responses[2] + port_responses[3];
+    cycles(3000);
+    open_beats = l2_beats - beats_before;
+    open_responses = port_responses[1] + port_responses[2] + port_responses[3] - others_before;
+
+    for (int p = 1; p < 4; p++) port_last_response[p] = cycle;
     rsp_mode[0] = 2;
     beats_before = l2_beats;
+    others_before = port_responses[1] + port_responses[2] + port_responses[3];
     for (int i = 0; i < 3000; i++) begin
       for (int p = 1; p < 4; p++)
         if (cycle - port_last_response[p] > 300) begin
@@ -1099,10 +1117,15 @@ module tbc_top_tb;
         end
       cycles(1);
     end
-    if (l2_beats - beats_before < 100) fail($sformatf("only %0d fill beats while port 0 was stopped", l2_beats - beats_before));
-    for (int p = 1; p < 4; p++)
-      if (port_responses[p] - others_before[p] < 500)
-        fail($sformatf("port %0d got %0d responses while port 0 was stopped", p, port_responses[p] - others_before[p]));
+    stalled_beats = l2_beats - beats_before;
+    stalled_responses = port_responses[1] + port_responses[2] + port_responses[3] - others_before;
+    $display("ports 1 to 3: %0d responses and %0d fill beats in 3000 cycles, %0d and %0d with port 0 stopped",
+             open_responses, open_beats, stalled_responses, stalled_beats);
+    if (stalled_beats * 10 < open_beats * 9)
+      fail($sformatf("%0d fill beats while port 0 was stopped, against %0d before", stalled_beats, open_beats));
+    if (stalled_responses * 10 < open_responses * 9)
+      fail($sformatf("ports 1 to 3 got %0d responses while port 0 was stopped, against %0d before",
+                     stalled_responses, open_responses));
     rsp_mode[0] = 0;
     traffic_off();
     wait_quiet(20000);
@@ -1435,6 +1458,7 @@ module tbc_top_tb;
     start = cycle;
     tap_ir(IR_MBIST_RUN);
     tap_dr(1, 128'd1, captured);
+    ports_closed_at = -1;
     tap_ir(IR_MBIST_STATUS);
     seen = 0;
     done = 0;
@@ -1527,19 +1551,39 @@ module tbc_top_tb;
   // and a half cycles, a little faster than the bank's sector buffers free
   // up, so beat 0 waits for fill_ready with the beats of the other banks
   // behind it, the fill FIFO fills and L2 runs out of fill credits.
+  // A triangle of an unwritten index sector that needs no vertex sector
+  function automatic bit index_only_triangle(bit [29:0] ia, output bit [2:0] triangle);
+    for (int t = 0; t < 8; t++)
+      if (entry_status(index_entry(index_sector(seed, ia, 0), 3'(t))) != STATUS_HIT) begin
+        triangle = 3'(t);
+        return 1;
+      end
+    return 0;
+  endfunction
+
   task automatic test_fill_burst();
-    warm_up(8'b0101_0101);
-    for (int round = 0; round < 4; round++) begin
+    warm_up(8'hFF);
+    for (int round = 0; round < 8; round++) begin
       bit [2:0] bank;
       int       requests_before;
       longint   start;
+      real      interval;
+      int       count;
 
-      bank = 3'(2 * round + 1);
+      bank = 3'(round);
       requests_before = l2_requests;
       l2_hold_new = 1;
-      for (int i = 0; i < MERGE_ENTRIES; i++)
-        orders[(i + round) % 4].push_back(fetch_order(index_address(22'(2000 + 16 * round + i), 5'(16 + i), bank),
-                                                      3'(i % 8)));
+
+      // triangles that need no vertex sector, so that only index sectors come
+      count = 0;
+      for (int tag = 2000 + 40 * round; count < MERGE_ENTRIES; tag++) begin
+        bit [29:0] ia;
+        bit [2:0]  triangle;
+        ia = index_address(22'(tag), 5'(16 + count), bank);
+        if (!index_only_triangle(ia, triangle)) continue;
+        orders[(count + round) % 4].push_back(fetch_order(ia, triangle));
+        count++;
+      end
       start = cycle;
       while (l2_requests - requests_before < MERGE_ENTRIES) begin
         if (cycle - start > 3000) begin
@@ -1560,15 +1604,30 @@ module tbc_top_tb;
         warm_share[p] = 100;
         pool_share[p] = 0;
         bank_mode[p] = 1;
-        own_bank[p] = (2 * p + 2 * round) % 8;
+        own_bank[p] = (bank + 1 + 2 * p) % 8;
       end
       fewest_fill_credits = L2_FILL_CREDITS;
+      credit_cycles.delete();
+      recording_starts = 1;
       release_fills(1);
       cycles(400);
       traffic_off();
       wait_quiet(8000);
+      recording_starts = 0;
       if (fewest_fill_credits != 0)
         fail($sformatf("the burst into bank %0d left L2 %0d fill credits at least", bank, fewest_fill_credits));
+
+      // The bank sets the rate: three index sectors every 12 cycles. Each
+      // beat that the core side takes from the FIFO returns a credit, so
+      // every other credit marks a beat 0 taken by the bank.
+      if (credit_cycles.size() != 2 * MERGE_ENTRIES)
+        fail($sformatf("%0d fill credits for the %0d beats of the burst into bank %0d", credit_cycles.size(),
+                       2 * MERGE_ENTRIES, bank));
+      else begin
+        interval = real'(credit_cycles[2 * MERGE_ENTRIES - 2] - credit_cycles[0]) / real'(MERGE_ENTRIES - 1);
+        $display("burst into bank %0d: %0.2f cycles a sector", bank, interval);
+        if (interval > 4.2) fail($sformatf("burst into bank %0d taken at %0.2f cycles a sector", bank, interval));
+      end
     end
   endtask
 
