@@ -53,4 +53,7 @@ top-13a        top    GDS            69.4      0.0       10.4           1 on 1 e
 top-13b        top    sign-off       69.4      0.0       10.4           1 on 1 edge       0    5,954.3          south tap swapped to BUFx12f (RVT) by the ECO; registers within 347.6 ps; sign-off setup +8.8 ps, hold +3.8 ps (top_clock_13.rst)
 top-13         top    sign-off       43.8      0.0       15.0           1 on 1 edge       0    5,957.9          ECO hold margin 15 ps; sign-off setup +8.8 ps, hold +8.3 ps, port skew 43.5 ps (top_clock_13.rst)
 release-6      both   sign-off       -         -         -              -                 0    5,957.9          make signoff on a clean clone of d35e07d, equal to bank-8 and top-13, then --release at 29ec082; SIGNOFF PASS at both levels (release_6.rst)
+release-7      both   sign-off       -         -         -              -                 0    5,957.9          make signoff on a clean clone of 6422a7e, equal to release-6, then --release at 6422a7e; SIGNOFF PASS, bank mutants 30 of 30 and 20 of 20 (release_7.rst)
+bench-seeds    both   bench          -         -         -              -                 -    -                every bench run with seeds 2 to 21: three bench faults, fixed; top mutant 31 caught by fill_burst (bench_seeds.rst)
+release-8      both   sign-off       -         -         -              -                 0    5,957.9          --release at f2ef915 on release-7's build, with the fixed benches; SIGNOFF PASS at both levels (release_8.rst)
 =============  =====  =============  ========  ========  =============  ================  ===  ===============  =======================================================================================
