@@ -35,6 +35,15 @@ The top's count is the same, but its catch of mutant 31 now comes from
 the fill_burst run and no longer from the mbist fault, and the six
 survivors are those of release-5 to release-7 (``release_5.rst``).
 
+CI
+--
+
+``.ci/run`` passed all seven steps on a fresh clone of commit 871bb48,
+which adds this record's first version, with an empty environment and no
+home folder, in 17 minutes 41 seconds with nothing else running
+(``excerpts/release-8_ci.txt``). The top's bench with its mutants took
+1,061 s at seven cores.
+
 What was not run
 ----------------
 
