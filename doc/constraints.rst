@@ -247,7 +247,7 @@ pass in all four modes at all three corners, and so does the bank's own
 run. The sign-off reads the core clock trunk's 0.16 um wires at the
 minimum width's resistance, and the router at their width, so the top's
 last step is a timing ECO that closes setup, hold and port skew on both
-readings (``runs/top_eco_12.rst``, ``runs/top_clock_13.rst``). The worst
+readings (records of runs top-12 and top-13). The worst
 sign-off slack is +8.8 ps of setup, on a half-cycle scan path out of a
 bank, and +8.3 ps of hold, with the port registers within 43.5 ps of the
 mean register arrival. The flat timing of the top with all eight bank

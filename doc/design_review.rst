@@ -8,13 +8,15 @@ C1 to C5 from the second. Rows F1, F2 and P1 are the faults that the
 protocol models found (Protocol models, Faults found). The fix column gives
 the rule as built, which is now in Minden-TBC specification or Minden-TBC
 interface. The last two columns name the runs that cover each row and their
-result on commit 76dae71.
+result in run release-8, at commit f2ef915.
 
 The bank bench runs are workload, parked, invalidate, grant_hold, bist,
-core_reset, link_down, window and random (seed 1), and all pass.
-The top bench runs are workload, random (seed 1), port_stall,
-config, invalidate, core_reset, fabric_reset, mbist and conflict, and all
-pass. Both protocol models pass (``make model``).
+core_reset, link_down, window, caps, replacement, fill_order and random
+(seed 1). The top bench runs are workload, random (seed 1), port_stall,
+config, invalidate, core_reset, fabric_reset, mbist, conflict,
+replacement, fill_burst and slow_core. All of them pass on the RTL and on
+the final netlists in the sign-off of run release-8, and both protocol
+models pass (``make model``).
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +145,7 @@ pass. Both protocol models pass (``make model``).
        MERGE_ENTRIES (Minden-TBC specification, Sizes).
      - * Synthesis at 12 entries, 24,918 cells (Merge table size, Second
          sweep, after the third sector buffer).
-       * Run bank-7's floorplan, 130.5 x 182.0 um at 54.05%.
+       * Runs bank-7 and bank-8, 130.464 x 181.980 um at 54.05%.
      - pass
    * - R10
      - Three stacked 46.8 um macros and the 20 um band take 160.4 of 168 um,
@@ -217,10 +219,12 @@ pass. Both protocol models pass (``make model``).
        built from kit cells (Minden-TBC specification, Resets).
      - Top bench, core_reset run. It checks the outcome of a core reset in
        mid-fill, but a reset near a clock edge cannot show in zero-delay
-       simulation, so the synchronizer itself is left to the crossing
-       check, which still fails at the top in run top-4 on the scan
-       outputs and on list entries.
-     - simulation passes; crossing check open
+       simulation, so the synchronizer itself is left to the sign-off's
+       crossing check. That check failed at the top in run top-4, on the
+       scan outputs and on list entries, and has passed at both levels in
+       every release run (6 of 6 items in the bank and 14 of 14 at the
+       top in run release-8).
+     - pass
    * - C4
      - Port 0 stops taking responses after fetches to bank 2. Its responses
        take the shared landing buffer and credits of bank 2, so a port-1

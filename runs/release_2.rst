@@ -16,7 +16,7 @@ passed (``excerpts/release-2_steps.txt``)::
 The top's open groups are the setup, hold and port-skew items that the
 pending list names as 'tool:' rows: the sign-off's extraction gives the
 clock trunk's 0.16 um wires the resistance of the minimum width
-(``top_clock_11.rst``). Every other group passed at both levels, DRC and
+(record of run top-11). Every other group passed at both levels, DRC and
 LVS of the top's GDS with all eight banks included. The lock check has
 nothing to compare in a clone that stands alone, and the record check is
 not judged in a recording run. The verdict lines are in

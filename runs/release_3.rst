@@ -36,7 +36,7 @@ cells at synthesis                       24,910            20,327
 
 The top's clock latency is the sign-off's mean register arrival on its own
 extraction, which reads the trunk's 0.16 um wires at the minimum width's
-resistance (``top_eco_12.rst``). The flat timing on the router's
+resistance (record of run top-12). The flat timing on the router's
 extraction puts every core_clk register of both levels 313.5 to 356.6 ps
 after the pin.
 

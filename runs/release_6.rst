@@ -1,7 +1,7 @@
 Release run 6: the top of run top-13
 ====================================
 
-Run top-13 (``top_clock_13.rst``) changed the top's core clock trunk and
+Run top-13 changed the top's core clock trunk and
 its timing ECO, so both levels were rebuilt and signed off again.
 
 Rebuild
@@ -58,7 +58,7 @@ mutants, all and control               27 of 30, 17 of 20   27 of 30, 17 of 20
 =====================================  ===================  ===================
 
 The mutant check drew the same survivors as in release-5 (top 5, 6, 21,
-90, 96 and 98, bank 105), and the analysis in ``release_5.rst`` stands.
+90, 96 and 98, bank 105), and the analysis in the record of release-5 stands.
 
 CI
 --

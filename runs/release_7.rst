@@ -85,11 +85,11 @@ top, control logic          17 of 20             17 of 20
 
 After this run, the benches were run with other seeds, which found three
 faults of the benches and showed that one of the top's 27 catches, mutant
-31, came from one of them (``bench_seeds.rst``).
+31, came from one of them (record Bench seeds).
 
 What was not run
 ----------------
 
 The RTL, the constraints, the layout and the top's bench did not change,
 so the top's figures and its six surviving mutants are those of release-6
-(``release_5.rst`` gives the reason for each survivor).
+(the record of release-5 gives the reason for each survivor).

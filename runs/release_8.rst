@@ -1,7 +1,7 @@
 Release run 8: the fixed benches
 ================================
 
-The bench fixes of ``bench_seeds.rst`` (commit f2ef915) changed only the
+The bench fixes in the record Bench seeds (commit f2ef915) changed only the
 benches and the documents, so both levels were signed off again with
 ``--release`` on the build of release-7, which ``make signoff`` had made
 from a clean clone of 6422a7e. The RTL, the constraints and the layout
@@ -33,7 +33,7 @@ top coverage                100%, 99.78%         100%, 99.78%
 
 The top's count is the same, but its catch of mutant 31 now comes from
 the fill_burst run and no longer from the mbist fault, and the six
-survivors are those of release-5 to release-7 (``release_5.rst``).
+survivors are those of release-5 to release-7 (record of release-5).
 
 CI
 --

@@ -4,7 +4,7 @@ Top run 12: a timing ECO against both extractions
 Run top-11 met the clock insertion budget with a hand-built core_clk
 trunk of 0.16 um wires, but the sign-off failed it on setup, hold and
 port skew. The sign-off extracts those wires at the resistance of the
-minimum width (``top_clock_11.rst``), which puts the bank pins and the
+minimum width (record of run top-11), which puts the bank pins and the
 spine's tap about 105 ps later than the router's extraction does. The
 same run of the sign-off on the same database, repeated at the start of
 this run, gave the same misses::
@@ -118,7 +118,7 @@ detailed route violations              0                    0
 The sign-off's setup slack of +7.2 ps is on the same half-cycle scan
 path, from u_bank3/scan_out[0] into the south strip. Each of the other
 sign-off groups and the project's own checks ran on this layout in run
-release-3 (``release_3.rst``).
+release-3.
 
 What this leaves
 ----------------

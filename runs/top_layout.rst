@@ -15,10 +15,10 @@ read it, and the top netlist is that of the top RTL in the working tree at
 the time, with 8,136 scan flops against 7,694 before. Top-3 and top-4 ran
 in a build folder of their own. Top-4 was then run again in the main build
 folder from the same netlist and gave the same final netlist, which the
-sign-off read (top_signoff.rst). A later top RTL adds a bank port
+sign-off read (record Top sign-off groups). A later top RTL adds a bank port
 (fill_ready) that the bank's views do not have yet, so it could not be
 synthesized against them. Top-5 is built on views that have it
-(top_layout_5.rst).
+(record of run top-5).
 
 Global-route overflow and hold cells
 ------------------------------------
@@ -184,4 +184,4 @@ clean each time. The clock latency target is missed by about 160 ps, and
 what it would take is above. The top was not signed off whole, DRC and
 LVS of the merged GDS were not run, and no simulation of the final
 netlist was run here. The results of the sign-off groups that were run
-are in top_signoff.rst.
+are in the record Top sign-off groups.

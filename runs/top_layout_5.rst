@@ -131,7 +131,7 @@ These checks failed:
   The total power is 462 mW, of which the eight banks take about 448 mW.
   The top's own cells see at most 12.6 mV on VDD, and the banks see 18 mV
   (the west column) to 26 mV (the third column) at their M6 pins. The
-  bank's own drop is 3 mV (bank_layout_8.rst), so most of it lies in the
+  bank's own drop is 3 mV (record of run bank-8), so most of it lies in the
   path from the bumps through M9, M8 and M7 down to the banks' pins. This
   was not looked into further here.
 

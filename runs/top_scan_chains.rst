@@ -12,7 +12,7 @@ tbc_sync instance is stitched as an ordered pair (stage1, then stage2), so
 no chain ends on a first stage. The reset synchronizers and the TAP stay
 unscanned through SCAN_EXCLUDE in the swap.
 
-The figures below are those of run top-4 (top_layout.rst), which used the
+The figures below are those of run top-4 (record Top layout), which used the
 bank's scan DEF from its placement (4,223 and 4,222 flops in its two
 segments) and the bank's own LEF and timing views. Chains of earlier runs
 came out as evenly, at whatever count the top RTL had.
