@@ -56,4 +56,5 @@ release-6      both   sign-off       -         -         -              -       
 release-7      both   sign-off       -         -         -              -                 0    5,957.9          make signoff on a clean clone of 6422a7e, equal to release-6, then --release at 6422a7e; SIGNOFF PASS, bank mutants 30 of 30 and 20 of 20 (release_7.rst)
 bench-seeds    both   bench          -         -         -              -                 -    -                every bench run with seeds 2 to 21: three bench faults, fixed; top mutant 31 caught by fill_burst (bench_seeds.rst)
 release-8      both   sign-off       -         -         -              -                 0    5,957.9          --release at f2ef915 on release-7's build, with the fixed benches; SIGNOFF PASS at both levels (release_8.rst)
+bench-soak     both   bench          -         -         -              -                 -    -                every bench run with seeds 22 to 421: five bench faults, fixed; seeds 1 to 421 pass after (bench_soak.rst)
 =============  =====  =============  ========  ========  =============  ================  ===  ===============  =======================================================================================

@@ -1051,7 +1051,10 @@ module tbc_bank_tb;
       window_history.add(window_knob, cycle);
       window_history.retire(cycle, cycle + 2);
       window_changed = cycle;
-      foreach (outstanding[key]) outstanding[key].known_hit = 0;
+      foreach (outstanding[key]) begin
+        outstanding[key].known_hit = 0;
+        outstanding[key].resident = 0;
+      end
     end
     cfg_vwindow = window_knob;
 
@@ -1860,11 +1863,13 @@ module tbc_bank_tb;
           found[va[4:0]]++;
         end
       end
-    for (int t = 0; t < 128; t++) begin
+    // Tags 0 to 3 of the warm index sets, since 128 entries of tag 0 miss
+    // one of the 16 vertex sets for about one seed in fifty.
+    for (int t = 0; t < 512; t++) begin
       bit [29:0] ia;
       bit [31:0] entry;
       bit [26:0] va;
-      ia = index_address(22'd0, 5'(t / 8), BANK);
+      ia = index_address(22'(t / 128), 5'((t / 8) % 16), BANK);
       entry = index_entry(index_sector(seed, ia, index_version(ia)), 3'(t % 8));
       va = vertex_address(entry, 7'd0);
       if (entry_status(entry) != STATUS_HIT || found[va[4:0]] > 0) continue;
@@ -2096,7 +2101,11 @@ module tbc_bank_tb;
       traffic_on = 1;
       most = 0;
       changed = cycle;
-      while (cycle - changed < 80 && outstanding_on(held_port) <= PORT_POOL_CAP) begin
+      // Near the cap, ready is low for the slots already promised, so at
+      // 15% a fetch can take a hundred cycles to come. The wait for a new
+      // fetch grows as the rate falls.
+      while (cycle - changed < (eager_rate >= 100 ? 80 : 8000 / eager_rate) &&
+             outstanding_on(held_port) <= PORT_POOL_CAP) begin
         held = outstanding_on(held_port);
         if (held > most) begin
           most = held;
