@@ -257,6 +257,7 @@ module tbc_bank_tb;
   int       pool_tags;
   bit [3:0] port_enable;
   bit [3:0] hold_mask;
+  bit [3:0] grant_once;
   int       pending_grant_rate;
   int       extra_grant_rate;
   int       fill_latency_min;
@@ -859,7 +860,8 @@ module tbc_bank_tb;
       if (pending_now[p] && rng.percent(pending_grant_rate)) grant[p] = 1'b1;
       if (rng.percent(extra_grant_rate)) grant[p] = 1'b1;
     end
-    grant = grant & ~hold_mask;
+    grant = (grant & ~hold_mask) | grant_once;
+    grant_once = '0;
     rsp_grant = grant;
     grant_history[cycle % RING] = grant;
   endfunction
@@ -1219,6 +1221,7 @@ module tbc_bank_tb;
     pool_tags = 6;
     port_enable = 4'hF;
     hold_mask = '0;
+    grant_once = '0;
     pending_grant_rate = 100;
     extra_grant_rate = 0;
     fill_latency_min = 10;
@@ -2197,6 +2200,44 @@ module tbc_bank_tb;
         if (requests_for(1'b0, index_request(twice[k])) != 1)
           fail($sformatf("%0d fill requests for index sector %h fetched twice",
                          requests_for(1'b0, index_request(twice[k])), twice[k]));
+    end
+
+    // A held port at its cap whose consumer takes one response now and
+    // then. Each response that leaves lets one more fetch in, so the count
+    // passes every value near the cap many times, and the per-cycle check
+    // sees any place taken over it.
+    for (int port = 0; port < 4; port++) begin
+      int most;
+      int taken;
+      set_hold(4'(1 << port));
+      warm_share[port] = 100;
+      pool_share[port] = 0;
+      port_enable = 4'b0000;
+      eager_port = port;
+      eager_rate = 100;
+      traffic_on = 1;
+      most = 0;
+      taken = 0;
+      cycles(100);
+      for (int round = 0; round < 60; round++) begin
+        eager_rate = rates[round % 6];
+        for (int i = 0; i < 200 && !pending_now[port]; i++) cycles(1);
+        if (pending_now[port]) begin
+          grant_once[port] = 1'b1;
+          taken++;
+        end
+        cycles(4 + rng.below(40));
+        if (outstanding_on(port) > most) most = outstanding_on(port);
+      end
+      $display("held port %0d taking one response at a time: %0d taken, at most %0d fetches inside", port, taken,
+               most);
+      if (taken < 60) fail($sformatf("held port %0d had no response to take, %0d of 60 taken", port, taken));
+      traffic_on = 0;
+      eager_port = -1;
+      eager_rate = 100;
+      port_enable = 4'hF;
+      set_hold(4'b0000);
+      wait_quiet(3000);
     end
   endtask
 
