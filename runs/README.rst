@@ -57,4 +57,5 @@ release-7      both   sign-off       -         -         -              -       
 bench-seeds    both   bench          -         -         -              -                 -    -                every bench run with seeds 2 to 21: three bench faults, fixed; top mutant 31 caught by fill_burst (bench_seeds.rst)
 release-8      both   sign-off       -         -         -              -                 0    5,957.9          --release at f2ef915 on release-7's build, with the fixed benches; SIGNOFF PASS at both levels (release_8.rst)
 bench-soak     both   bench          -         -         -              -                 -    -                every bench run with seeds 22 to 421: five bench faults, fixed; seeds 1 to 421 pass after (bench_soak.rst)
+release-9      both   sign-off       -         -         -              -                 0    5,957.9          make signoff --release on a clean clone of 794f6e2 on a replaced machine; SIGNOFF PASS at both levels, bank mutant 6 survives the caps run (release_9.rst)
 =============  =====  =============  ========  ========  =============  ================  ===  ===============  =======================================================================================
