@@ -1,0 +1,37 @@
+Release run 10: the caps run with one response at a time
+=========================================================
+
+Commit 2ebb800 adds a phase to the bank bench's caps run, in which a held
+port at its cap takes one response at a time (record of run release-9).
+It changes only the bank bench, so both levels were signed off again with
+``--release`` at that commit on the build of release-9, the bank at
+``-j 6`` beside the top at ``-j 8``, from 07:22, next to the locked
+limits (31 and 116 minutes)::
+
+    SIGNOFF PASS tbc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tbc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record check found every figure equal to ``signoff.csv``. The verdict
+lines are in ``excerpts/release-10_tbc_bank.txt`` and
+``excerpts/release-10_tbc_top.txt``.
+
+==========================  ===================  ===================
+function check              release-9            release-10
+==========================  ===================  ===================
+bank mutants, all           29 of 30             30 of 30
+bank mutants, control       20 of 20             20 of 20
+top mutants, all            27 of 30             27 of 30
+top mutants, control        17 of 20             17 of 20
+bank coverage               100%, 100%           100%, 100%
+top coverage                100%, 99.78%         100%, 99.78%
+==========================  ===================  ===================
+
+The caps run caught bank mutant 6, so no bank mutant survives. The top's
+six survivors (5, 6, 21, 90, 96 and 98) are those of release-5 to
+release-9 (record of release-5).
+
+What was not run
+----------------
+
+``make signoff`` was not repeated at 2ebb800, since nothing that it
+builds changed after 794f6e2. The project's own checks are release-9's.
