@@ -30,6 +30,19 @@ The caps run caught bank mutant 6, so no bank mutant survives. The top's
 six survivors (5, 6, 21, 90, 96 and 98) are those of release-5 to
 release-9 (record of release-5).
 
+CI
+--
+
+``.ci/run`` passed all seven steps on a fresh clone of commit 71211c8,
+which adds this record's first version, with an empty environment and no
+home folder, in 25 minutes 9 seconds with nothing else running
+(``excerpts/release-10_ci.txt``), over the aim of 20 minutes. The top's
+bench with its mutants took 1,509 s at seven cores. Every step took 1.5
+to 2 times as long as in release-8 (flow 166 s against 88 s, early-bank
+350 s against 179 s), and ``make signoff`` built the bank in 192 s
+against 110 s in release-7, so most of the difference is the replaced
+machine. The new caps phase adds a few seconds to each bank mutant.
+
 What was not run
 ----------------
 
