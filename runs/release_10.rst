@@ -37,11 +37,12 @@ CI
 which adds this record's first version, with an empty environment and no
 home folder, in 25 minutes 9 seconds with nothing else running
 (``excerpts/release-10_ci.txt``), over the aim of 20 minutes. The top's
-bench with its mutants took 1,509 s at seven cores. Every step took 1.5
-to 2 times as long as in release-8 (flow 166 s against 88 s, early-bank
+bench with its mutants took 1,509 s at seven cores. Every step took 1.4
+to 2.3 times as long as in release-8 (flow 166 s against 88 s, early-bank
 350 s against 179 s), and ``make signoff`` built the bank in 192 s
 against 110 s in release-7, so most of the difference is the replaced
-machine. The new caps phase adds a few seconds to each bank mutant.
+machine. The caps phase of commit 2ebb800 also lengthens the bank's
+bench, by an amount that was not measured apart.
 
 What was not run
 ----------------
