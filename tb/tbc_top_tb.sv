@@ -931,11 +931,19 @@ module tbc_top_tb;
     int requests_before;
     requests_before = l2_requests;
     warm_sectors.delete();
-    for (int bank = 0; bank < 8; bank++)
+    // One loop over {bank, set, triangle}, because nested loops of constant
+    // bounds are unrolled by the simulator's compiler, 1,024 copies in each
+    // test that calls this task.
+    for (int n = 0; n < 1024; n++) begin
+      int bank;
+      int set;
+      int t;
+      bank = n / 128;
+      set = n / 8 % 16;
+      t = n % 8;
       if (banks[bank])
-        for (int set = 0; set < 16; set++)
-          for (int t = 0; t < 8; t++)
-            orders[(bank + set + t) % 4].push_back(fetch_order(index_address(22'd0, 5'(set), 3'(bank)), 3'(t)));
+        orders[(bank + set + t) % 4].push_back(fetch_order(index_address(22'd0, 5'(set), 3'(bank)), 3'(t)));
+    end
     counting_warm = 1;
     wait_quiet(20000);
     counting_warm = 0;
