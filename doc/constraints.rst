@@ -150,8 +150,15 @@ request and grant registers sit next to their bank and use far less.
 All ``-min`` delays are zero. The bank repairs hold for inputs that change
 right at its mean clock arrival, and the top closes its own side of each
 hold check against the bank's timing views, which carry the real internal
-paths and clock latency. In shift mode the bank's ports take half of the
-scan_clk period, as the top's ports do.
+paths and clock latency. Each view is written in a session with only its
+own corner loaded, and from the bank's SDC without a driving cell on the
+clock port. With several corners loaded, the fast view would take the slow
+corner's clock-to-output and hide hold misses at the top. In the views of
+run release-9, rsp_valid leaves 344 ps after the clock at the slow corner,
+252 ps at the typical one and 200 ps at the fast one (smallest load).
+
+In shift mode the bank's ports take half of the scan_clk period, as the
+top's ports do.
 
 Each scan segment of the bank ends in a lockup latch that opens on the
 falling edge, so the bank's scan_out is given against the falling edge,
