@@ -59,4 +59,5 @@ release-8      both   sign-off       -         -         -              -       
 bench-soak     both   bench          -         -         -              -                 -    -                every bench run with seeds 22 to 421: five bench faults, fixed; seeds 1 to 421 pass after (bench_soak.rst)
 release-9      both   sign-off       -         -         -              -                 0    5,957.9          make signoff --release on a clean clone of 794f6e2 on a replaced machine; SIGNOFF PASS at both levels, bank mutant 6 survives the caps run (release_9.rst)
 release-10     both   sign-off       -         -         -              -                 0    5,957.9          --release at 2ebb800 on release-9's build, caps run with one response at a time; SIGNOFF PASS at both levels (release_10.rst)
+ci-time        both   CI             -         -         -              -                 -    -                top bench's warm-up in one loop, its C++ from 59.5 to 4.3 MB; CI on a fresh clone of f50c729 in 15 min 21 s (ci_time.rst)
 =============  =====  =============  ========  ========  =============  ================  ===  ===============  =======================================================================================
