@@ -60,4 +60,5 @@ bench-soak     both   bench          -         -         -              -       
 release-9      both   sign-off       -         -         -              -                 0    5,957.9          make signoff --release on a clean clone of 794f6e2 on a replaced machine; SIGNOFF PASS at both levels, bank mutant 6 survives the caps run (release_9.rst)
 release-10     both   sign-off       -         -         -              -                 0    5,957.9          --release at 2ebb800 on release-9's build, caps run with one response at a time; SIGNOFF PASS at both levels (release_10.rst)
 ci-time        both   CI             -         -         -              -                 -    -                top bench's warm-up in one loop, its C++ from 59.5 to 4.3 MB; CI on a fresh clone of f50c729 in 15 min 21 s (ci_time.rst)
+bench-soak-2   both   bench          -         -         -              -                 -    -                every bench run with seeds 422 to 821 on the benches of 052edfe: all 9,600 pass (bench_soak.rst)
 =============  =====  =============  ========  ========  =============  ================  ===  ===============  =======================================================================================

@@ -95,6 +95,20 @@ them. In the invalidate run the longest configuration answer was 3,255
 cycles (seed 177), 2 of the 421 seeds went over 3,000 cycles and 17 over
 2,000.
 
+Seeds 422 to 821 on the later benches
+-------------------------------------
+
+After the caps phase of commit 2ebb800 (record of run release-9) and the
+one-loop warm-up of the top bench (record of run ci-time), every run of
+both benches ran again with seeds 422 to 821, 9,600 runs on the RTL and
+benches of commit 052edfe, built and run as above, six at a time for 32
+minutes. All 9,600 passed. Every bank run printed a hit latency of at
+most 9 cycles, every top workload run 4.000 triangles a cycle, and the
+longest configuration answer in the invalidate run was 2,423 cycles (seed
+464), with 14 of the 400 seeds over 2,000 cycles and none over 3,000.
+The caps phase had also passed with seeds 1 to 421 before it was
+committed.
+
 What was not run
 ----------------
 
