@@ -61,4 +61,5 @@ release-9      both   sign-off       -         -         -              -       
 release-10     both   sign-off       -         -         -              -                 0    5,957.9          --release at 2ebb800 on release-9's build, caps run with one response at a time; SIGNOFF PASS at both levels (release_10.rst)
 ci-time        both   CI             -         -         -              -                 -    -                top bench's warm-up in one loop, its C++ from 59.5 to 4.3 MB; CI on a fresh clone of f50c729 in 15 min 21 s (ci_time.rst)
 bench-soak-2   both   bench          -         -         -              -                 -    -                every bench run with seeds 422 to 821 on the benches of 052edfe: all 9,600 pass (bench_soak.rst)
+release-11     both   sign-off       -         -         -              -                 0    5,957.9          --release at 052edfe on release-9's build, top bench with the one-loop warm-up; SIGNOFF PASS at both levels (release_11.rst)
 =============  =====  =============  ========  ========  =============  ================  ===  ===============  =======================================================================================
