@@ -36,7 +36,10 @@ Results
 
 ``.ci/run`` on a fresh clone of commit f50c729, started by ``env -i``,
 passed all seven steps in 15 minutes 21 seconds on 15 cores with nothing
-else running (``excerpts/ci-time_ci.txt``).
+else running (``excerpts/ci-time_ci.txt``). On a fresh clone of commit
+5c905d1, which adds this record and that of release-11, it passed again
+in 15 minutes 51 seconds (top bench 703 s, the bank's early sign-off
+446 s).
 
 =====================================  ===============  ===============
 item                                   release-10       ci-time
