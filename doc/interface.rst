@@ -372,7 +372,10 @@ Which of the two a given fetch gets depends on timing inside the bank and
 is not part of the interface. Both give the same response.
 
 A fill that matches no open entry of its bank (by entry number,
-generation, kind and address) is dropped and changes nothing.
+generation, kind and address) is dropped and changes nothing. A sector
+that L2 sends a second time directly behind the first is dropped in the
+same way, because an entry takes no more beats once it holds its whole
+sector.
 
 A fetch behind a fill op
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -413,6 +416,13 @@ port counts the issue slots already promised to it, a held port can stop a
 place or two below 12. The other ports go on receiving responses from
 every bank, at a lower rate where the pool is the limit, and the fill link
 keeps moving.
+
+In each bank the pooled responses of one port leave round-robin over the
+16 pool places, so a waiting response is passed by at most 15 pooled
+responses of its port from that bank. A fresh hit whose port is granted
+in cycle 8 leaves at once and can pass it as well, so the interface gives
+no strict bound on how many later responses of a port and bank come
+first.
 
 In the top, grants are given for each pair of bank and port, so stalled
 ports never hold back the responses of other ports there. In a bank, two

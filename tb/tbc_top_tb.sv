@@ -7,6 +7,11 @@ module tbc_top_tb;
   localparam real TCK_PERIOD_NS = 20.0;
   localparam longint CYCLE_LIMIT = 60000;
   localparam int STALL_LIMIT = 6000;
+  // A bank sends the pooled responses of a port round-robin over its 16
+  // places, so at most 15 of them pass a waiting one. Fresh hits that find
+  // their port granted pass it too. With 400 seeds of port_stall no response
+  // was passed by more than 33 (record Surviving mutants).
+  localparam int PASS_LIMIT = 64;
 
   // Plusargs and clocks
   real       period_ns;
@@ -130,6 +135,7 @@ module tbc_top_tb;
     bit [5:0]   register;
     bit [23:0]  data;
     longint     accepted;
+    int         position;
     bit         expect_known;
     bit [175:0] expected;
     bit [175:0] mask;
@@ -167,6 +173,10 @@ module tbc_top_tb;
   bit [12:0] next_tag[4];
   int        responses;
   int        port_responses[4];
+  int        bank_accepted[4][8];
+  int        bank_answered[4][8];
+  int        pass_limit;
+  int        most_passed;
   longint    port_last_response[4];
   longint    last_progress;
   bit [175:0] last_config_response[4];
@@ -217,6 +227,9 @@ module tbc_top_tb;
   bit        l2_pause;
   int        l2_requests;
   int        l2_beats;
+  int        l2_repeat_rate;
+  bit        l2_repeating;
+  int        l2_repeats;
   int        fewest_fill_credits;
   bit        recording_starts;
   longint    credit_cycles[$];
@@ -333,6 +346,7 @@ module tbc_top_tb;
     request_t   request;
     bit [175:0] sample;
     bit [26:0]  va;
+    int         passed;
 
     key = request_key(port, data[31:19]);
     if (!outstanding.exists(key)) begin
@@ -364,6 +378,18 @@ module tbc_top_tb;
       end
       return;
     end
+
+    // later fetches of this port and bank answered ahead of this one
+    passed = bank_answered[port][request.ia[2:0]] - request.position;
+    foreach (outstanding[other])
+      if (outstanding[other].op == OP_FETCH && outstanding[other].port == port &&
+          outstanding[other].ia[2:0] == request.ia[2:0] && outstanding[other].position < request.position)
+        passed++;
+    bank_answered[port][request.ia[2:0]]++;
+    if (passed > most_passed) most_passed = passed;
+    if (pass_limit > 0 && passed > pass_limit)
+      fail($sformatf("port %0d tag %0d answered after %0d later fetches of its port to bank %0d", port, request.tag,
+                     passed, request.ia[2:0]));
 
     if (!fetch_matches(request, data, cycle, sample, va))
       fail($sformatf("port %0d tag %0d ia %h tri %0d: data %h, expected %h", port, request.tag, request.ia,
@@ -512,6 +538,10 @@ module tbc_top_tb;
     request_t request;
     request = presented[port];
     request.accepted = cycle;
+    if (request.op == OP_FETCH) begin
+      request.position = bank_accepted[port][request.ia[2:0]];
+      bank_accepted[port][request.ia[2:0]]++;
+    end
     if (outstanding.size() == 0) last_progress = cycle;
     outstanding[request_key(port, request.tag)] = request;
     presenting[port] = 0;
@@ -610,6 +640,7 @@ module tbc_top_tb;
     l2_buffer.delete();
     l2_pending.delete();
     l2_active_on = 0;
+    l2_repeating = 0;
     fill_credits = 0;
     l2_req_credit = 1'b0;
     l2_fill_valid = 1'b0;
@@ -650,6 +681,7 @@ module tbc_top_tb;
       l2_active = l2_pending[pick];
       l2_pending.delete(pick);
       l2_active_on = 1;
+      l2_repeating = 0;
       l2_beat = 0;
     end
     if (l2_beat > 0 && l2_rng.percent(l2_gap_rate)) return;
@@ -661,7 +693,16 @@ module tbc_top_tb;
     l2_beats++;
     l2_last_beat = cycle;
     l2_beat++;
-    if (l2_beat == (l2_active.request[39] ? VERTEX_BEATS : INDEX_BEATS)) l2_active_on = 0;
+    if (l2_beat == (l2_active.request[39] ? VERTEX_BEATS : INDEX_BEATS)) begin
+      l2_active_on = 0;
+      // a sector sent again directly behind itself
+      if (l2_repeat_rate > 0 && !l2_repeating && l2_rng.percent(l2_repeat_rate)) begin
+        l2_active_on = 1;
+        l2_repeating = 1;
+        l2_beat = 0;
+        l2_repeats++;
+      end
+    end
   endfunction
 
   always @(negedge fabric_clk) begin
@@ -971,6 +1012,8 @@ module tbc_top_tb;
     l2_service_rate = 60;
     l2_hold_new = 0;
     l2_pause = 0;
+    l2_repeat_rate = 0;
+    pass_limit = 0;
   endfunction
 
   task automatic core_reset(int length, bit [29:0] rewrite, bit rewrite_on);
@@ -979,6 +1022,8 @@ module tbc_top_tb;
     core_in_reset = 1;
     core_reset_started = cycle;
     outstanding.delete();
+    bank_accepted = '{default: '{default: 0}};
+    bank_answered = '{default: '{default: 0}};
     for (int p = 0; p < 4; p++) orders[p].delete();
     if (rewrite_on) rewrite_index(rewrite);
     cycles(length);
@@ -1095,7 +1140,7 @@ module tbc_top_tb;
     wait_quiet(20000);
   endtask
 
-  // one response port stopped for a few thousand cycles
+  // one response port stopped for a few thousand cycles, then slow consumers
   task automatic test_port_stall();
     int  beats_before;
     int  others_before;
@@ -1143,6 +1188,30 @@ module tbc_top_tb;
     rsp_mode[0] = 0;
     traffic_off();
     wait_quiet(20000);
+
+    // Each port hits on a bank of its own and takes a response in a quarter
+    // of the cycles, so that its responses wait in that bank's pool. Eight
+    // rounds take every port to every bank.
+    most_passed = 0;
+    pass_limit = PASS_LIMIT;
+    for (int round = 0; round < 8; round++) begin
+      for (int p = 0; p < 4; p++) begin
+        traffic_on[p] = 1;
+        traffic_rate[p] = 100;
+        warm_share[p] = 100;
+        pool_share[p] = 0;
+        bank_mode[p] = 1;
+        own_bank[p] = (round + 2 * p) % 8;
+        rsp_mode[p] = 1;
+        rsp_rate[p] = 25;
+      end
+      cycles(500);
+    end
+    traffic_off();
+    for (int p = 0; p < 4; p++) rsp_mode[p] = 0;
+    wait_quiet(20000);
+    pass_limit = 0;
+    $display("slow consumers: a response was passed by %0d later fetches of its port and bank at most", most_passed);
   endtask
 
   // configuration registers, errors, VWINDOW ordering and the counters
@@ -1646,6 +1715,30 @@ module tbc_top_tb;
         if (interval > 4.2) fail($sformatf("burst into bank %0d taken at %0.2f cycles a sector", bank, interval));
       end
     end
+
+    // L2 sends every sector twice in a row. All ports miss on one bank at a
+    // time, so that its merge table stays full and every entry that frees is
+    // taken again at once by a parked miss.
+    pool_tags = 12;
+    l2_latency_min = 20;
+    l2_latency_max = 80;
+    l2_repeat_rate = 100;
+    l2_repeats = 0;
+    for (int round = 0; round < 8; round++) begin
+      for (int p = 0; p < 4; p++) begin
+        traffic_on[p] = 1;
+        traffic_rate[p] = 100;
+        warm_share[p] = 10;
+        pool_share[p] = 20;
+        bank_mode[p] = 1;
+        own_bank[p] = round;
+      end
+      cycles(300);
+    end
+    traffic_off();
+    wait_quiet(20000);
+    l2_repeat_rate = 0;
+    $display("%0d sectors sent twice", l2_repeats);
   endtask
 
   // Core clock at an eighth of its rate against the fabric clock. A credit
