@@ -62,4 +62,6 @@ release-10     both   sign-off       -         -         -              -       
 ci-time        both   CI             -         -         -              -                 -    -                top bench's warm-up in one loop, its C++ from 59.5 to 4.3 MB; CI on a fresh clone of f50c729 in 15 min 21 s (ci_time.rst)
 bench-soak-2   both   bench          -         -         -              -                 -    -                every bench run with seeds 422 to 821 on the benches of 052edfe: all 9,600 pass (bench_soak.rst)
 release-11     both   sign-off       -         -         -              -                 0    5,957.9          --release at 052edfe on release-9's build, top bench with the one-loop warm-up; SIGNOFF PASS at both levels (release_11.rst)
+surv-mutants   top    bench          -         -         -              -                 -    -                slow consumers and repeated sectors in the top bench; top mutants 90 and 96 caught, seeds 1 to 1,000 of both runs pass (surviving_mutants.rst)
+release-12     top    sign-off       -         -         -              -                 0    5,957.9          --release at a28599d on release-9's build; SIGNOFF PASS, top mutants 27 of 30 and 19 of 20 (release_12.rst)
 =============  =====  =============  ========  ========  =============  ================  ===  ===============  =======================================================================================
