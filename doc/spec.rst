@@ -1057,5 +1057,9 @@ rotating over the banks, and prints FIGURE hit_triangles_per_cycle
 (4.000). In every top run L2 drives random values on the beat fields
 while ``l2_fill_valid`` is low, and one run slows the core clock to an
 eighth of its rate, longer than a credit's way back to L2, so that the
-fill FIFO fills to its last place between two reads. The review findings
+fill FIFO fills to its last place between two reads. The port_stall run
+ends with every port taking a response in a quarter of the cycles, and
+fails when a response is passed by more than 64 later fetches of its
+port to the same bank. The fill_burst run ends with L2 sending every
+sector twice, directly one behind the other. The review findings
 and the runs that cover them are listed in Minden-TBC design review.

@@ -36,6 +36,18 @@ first ten minutes of the run. The DRC check, which ends the run, took 25
 minutes longer over the same 504 windows, with nothing else running. We
 did not find why.
 
+CI
+--
+
+``.ci/run`` then ran on a fresh clone of commit a28599d, started by
+``env -i`` with no environment, after the sign-off had ended. It passed
+all seven steps in 17 minutes 32 seconds (``excerpts/release-12_ci.txt``),
+against 15 minutes 21 seconds in run ci-time. The top's bench with its
+mutants took 736 s against 688 s, and the layout steps, one after
+another, took 1,051 s against 921 s, so they set the time. They run the
+same flow as in ci-time, so the machine was slower in this session, as
+the DRC check above was.
+
 What was not run
 ----------------
 
