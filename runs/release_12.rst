@@ -44,9 +44,10 @@ CI
 all seven steps in 17 minutes 32 seconds (``excerpts/release-12_ci.txt``),
 against 15 minutes 21 seconds in run ci-time. The top's bench with its
 mutants took 736 s against 688 s, and the layout steps, one after
-another, took 1,051 s against 921 s, so they set the time. They run the
-same flow as in ci-time, so the machine was slower in this session, as
-the DRC check above was.
+another, took 1,051 s against 921 s, so they set the time. Their flow
+and settings did not change after ci-time, so we take the difference to
+come from the machine, as with the DRC check above, but did not measure
+it.
 
 What was not run
 ----------------
