@@ -64,4 +64,5 @@ bench-soak-2   both   bench          -         -         -              -       
 release-11     both   sign-off       -         -         -              -                 0    5,957.9          --release at 052edfe on release-9's build, top bench with the one-loop warm-up; SIGNOFF PASS at both levels (release_11.rst)
 surv-mutants   top    bench          -         -         -              -                 -    -                slow consumers and repeated sectors in the top bench; top mutants 90 and 96 caught, seeds 1 to 1,000 of both runs pass (surviving_mutants.rst)
 release-12     top    sign-off       -         -         -              -                 0    5,957.9          --release at a28599d on release-9's build; SIGNOFF PASS, top mutants 27 of 30 and 19 of 20 (release_12.rst)
+bench-soak-3   both   bench          -         -         -              -                 -    -                every bench run with seeds 1,001 to 1,400 on the benches of 216f871: all 9,600 pass (bench_soak.rst)
 =============  =====  =============  ========  ========  =============  ================  ===  ===============  =======================================================================================

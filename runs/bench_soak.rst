@@ -109,6 +109,22 @@ longest configuration answer in the invalidate run was 2,423 cycles (seed
 The caps phase had also passed with seeds 1 to 421 before it was
 committed.
 
+Seeds 1,001 to 1,400 on the benches of 216f871
+----------------------------------------------
+
+After the slow-consumer and repeated-sector checks of the top bench
+(record Surviving mutants), every run of both benches ran once more with
+seeds 1,001 to 1,400, 9,600 runs on the RTL and benches of commit
+216f871, built and run as above, six at a time. All 9,600 passed. Every
+bank run that prints a hit latency printed 9 cycles, every top workload
+run 4.000 triangles a cycle, and the longest configuration answer in the
+invalidate run was 2,400 cycles (seed 1007), with 16 of the 400 seeds
+over 2,000 cycles and none over 3,000. The first pass of the slow_core
+run was started without its plusarg ``+core_slowdown=8``, and the bench
+stopped each of those 400 runs at once with its own error for that
+case. They were run again with the plusarg and passed, and only those
+are counted above.
+
 What was not run
 ----------------
 
