@@ -8,14 +8,14 @@ C1 to C5 from the second. Rows F1, F2 and P1 are the faults that the
 protocol models found (Protocol models, Faults found). The fix column gives
 the rule as built, which is now in Minden-TBC specification or Minden-TBC
 interface. The last two columns name the runs that cover each row and their
-result in run release-10, at commit 2ebb800.
+result in run release-13, at commit 216f871.
 
 The bank bench runs are workload, parked, invalidate, grant_hold, bist,
 core_reset, link_down, window, caps, replacement, fill_order and random
 (seed 1). The top bench runs are workload, random (seed 1), port_stall,
 config, invalidate, core_reset, fabric_reset, mbist, conflict,
 replacement, fill_burst and slow_core. All of them pass on the RTL and on
-the final netlists in the sign-off of run release-10. Both protocol models
+the final netlists in the sign-off of run release-13. Both protocol models
 pass with ``make model``, which runs outside the sign-off and CI.
 
 .. list-table::
@@ -223,7 +223,7 @@ pass with ``make model``, which runs outside the sign-off and CI.
        crossing check. That check failed at the top in run top-4, on the
        scan outputs and on list entries, and has passed at both levels in
        every release run (6 of 6 items in the bank and 14 of 14 at the
-       top in run release-10).
+       top in run release-13).
      - pass
    * - C4
      - Port 0 stops taking responses after fetches to bank 2. Its responses

@@ -65,4 +65,5 @@ release-11     both   sign-off       -         -         -              -       
 surv-mutants   top    bench          -         -         -              -                 -    -                slow consumers and repeated sectors in the top bench; top mutants 90 and 96 caught, seeds 1 to 1,000 of both runs pass (surviving_mutants.rst)
 release-12     top    sign-off       -         -         -              -                 0    5,957.9          --release at a28599d on release-9's build; SIGNOFF PASS, top mutants 27 of 30 and 19 of 20 (release_12.rst)
 bench-soak-3   both   bench          -         -         -              -                 -    -                every bench run with seeds 1,001 to 1,400 on the benches of 216f871: all 9,600 pass (bench_soak.rst)
+release-13     both   sign-off       -         -         -              -                 0    5,957.9          make signoff --release on a clean clone of 216f871; SIGNOFF PASS at both levels and every own check, layout equal to release-9 (release_13.rst)
 =============  =====  =============  ========  ========  =============  ================  ===  ===============  =======================================================================================
