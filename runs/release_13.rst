@@ -1,5 +1,5 @@
 Release run 13: one rebuild and sign-off of the present commit
-=============================================================
+==============================================================
 
 After release-9 the benches gained checks three times (releases 10 to
 12), and each time only the sign-off command ran again, on release-9's
