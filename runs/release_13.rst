@@ -55,8 +55,18 @@ The run above is the second one. The bench runs with seeds 1,001 to
 to 20:10, so through the first attempt and the second run's build and
 bank steps.
 
-What was not run
-----------------
+Hand-off views and CI
+---------------------
 
-CI was not run again for this record, since nothing that it runs changed
-after commit a28599d (record of run release-12).
+``make views`` then collected the hand-off views from that build into
+``build/handoff``: the bank's GDS, LEF, Liberty at the three corners,
+netlist, SPEF, SDC and scan DEF, and the top's GDS, netlist, SPEF, SDC and
+scan DEF, with the sign-off SDC of each mode for both levels.
+
+``.ci/run`` ran on a fresh clone of commit 603e88f, which adds this
+record, started by ``env -i`` with no environment, with nothing else
+running. It passed all seven steps in 13 minutes 19 seconds
+(``excerpts/release-13_ci.txt``), against 17 minutes 32 seconds in
+release-12. The top's bench with its mutants took 678 s, and the layout
+steps, one after another, took 774 s against 1,051 s. Their flow and
+settings did not change, as in release-12.
