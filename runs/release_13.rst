@@ -68,5 +68,5 @@ record, started by ``env -i`` with no environment, with nothing else
 running. It passed all seven steps in 13 minutes 19 seconds
 (``excerpts/release-13_ci.txt``), against 17 minutes 32 seconds in
 release-12. The top's bench with its mutants took 678 s, and the layout
-steps, one after another, took 774 s against 1,051 s. Their flow and
+steps, one after another, took 799 s against 1,051 s. Their flow and
 settings did not change, as in release-12.
