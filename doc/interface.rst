@@ -124,9 +124,11 @@ Clocks and resets
 port            dir  width  description
 ==============  ===  =====  ==================================================
 core_clk        in   1      1.0 GHz core clock; scan_clk in shift mode
-core_rst_n      in   1      core reset, low active, asserted asynchronously
+core_rst_n      in   1      core reset, low active, asserted
+                            asynchronously (shortest pulse in Resets)
 fabric_clk      in   1      800 MHz fill link clock; scan_clk in shift mode
-fabric_rst_n    in   1      fabric reset, low active, shared with the L2 stop
+fabric_rst_n    in   1      fabric reset, low active, shared with the L2
+                            stop (shortest pulse in Resets)
 tck             in   1      50 MHz test clock
 trst_n          in   1      TAP reset, low active, clears the TAP directly
 ==============  ===  =====  ==================================================
@@ -198,7 +200,12 @@ output comes from a bank register. Only the core_clk domain is in the bank.
 port                dir  width  description
 ==================  ===  =====  ==============================================
 core_clk            in   1      core clock
-core_rst_n          in   1      synchronous reset from the top, low active
+core_rst_n          in   1      synchronous reset from the top, low active,
+                                held low for at least three cycles: after
+                                a shorter reset, a fetch presented in the
+                                first cycle after it can be allowed by a
+                                req_ready from before the reset, and is
+                                lost
 req_valid           in   1      a fetch for this bank
 req_port            in   2      traversal port of the fetch
 req_addr            in   27     ``IA[29:3]``
@@ -502,7 +509,9 @@ Resets
 
 Each reset port may be asserted alone in mid-traffic while the other
 domains run. While a domain is in reset, none of its ports accepts a
-transfer.
+transfer. core_rst_n is held low for at least four core_clk cycles, and
+fabric_rst_n for at least four fabric_clk cycles and four core_clk
+cycles.
 
 Core reset
 ~~~~~~~~~~
