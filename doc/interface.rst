@@ -332,7 +332,10 @@ name          code    data register
 IDCODE        0001    32 bits, ``32'h107BC001``
 MBIST_RUN     1000    1 bit; Update-DR with 1 starts a BIST run
 MBIST_STATUS  1001    66 bits: ``[0]`` done, ``[1]`` running, ``[65:2]`` fail
-                      bit of bank b macro m at ``2 + 8b + m``
+                      bit of bank b macro m at ``2 + 8b + m``. Poll done for
+                      the end of a run. done and running are synchronized
+                      separately, so one capture as a run starts or ends can
+                      read both 0 or both 1.
 BYPASS        1111    1 bit; every unlisted code selects it too
 ============  ======  ========================================================
 
@@ -492,11 +495,13 @@ BIST against traffic
 ~~~~~~~~~~~~~~~~~~~~
 
 After Update-DR of MBIST_RUN with 1, the cache closes all four request
-ports (tpN_req_ready low). Every request accepted before the ports closed
-is answered, and BIST starts only when all of those responses have been
+ports (tpN_req_ready low) within five core_clk cycles of the tck edge that
+ends Update-DR. Every request accepted before the ports closed is
+answered, and BIST starts only when all of those responses have been
 taken, so a consumer that holds tpN_rsp_ready low delays the run. Every
 fill requested before the run has returned before it starts. No request is
-accepted while BIST runs, and L2 receives no fill request.
+accepted while BIST runs, and L2 receives no fill request. On a quiet cache
+a run keeps the ports closed for 656 core_clk cycles.
 
 When the run ends, the ports reopen with every valid bit clear, and every
 fetch misses until its sector has been read from L2 again. This includes

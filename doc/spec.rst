@@ -569,10 +569,10 @@ boundary-scan register, because its ports are inside the chip. Its flops
 are cleared directly by trst_n, so it follows TMS from the first TCK edge
 after trst_n rises, and tdo is driven from a falling-edge register.
 
-MBIST_RUN with Update-DR of 1 sets a request flag in the TCK domain. The
-BIST controller synchronizes the flag, starts a run on its rising edge,
-and returns the synchronized flag as an acknowledge, which clears it. A
-request that is still high across a core reset starts no run. Because
+MBIST_RUN with Update-DR of 1 sets a request flag in the TCK domain,
+which stays high until the next Capture-DR, at least two TCK cycles. The
+BIST controller synchronizes the flag and starts a run on its rising edge.
+A request that is still high across a core reset starts no run. Because
 trst_n can only lower the flag, a TAP reset never starts a run. Capture-DR
 of MBIST_STATUS samples the done and running flags through synchronizers,
 and the 64 fail bits directly. The fail bits are stable once done is set,
@@ -625,7 +625,6 @@ fill FIFO read pointer      core_clk      fabric_clk    tbc_sync on each bit, Gr
 fill FIFO write pointer     fabric_clk    core_clk      tbc_sync on each bit, Gray code
 fabric reset, core copy     fabric_rst_n  core_clk      reset synchronizer
 MBIST_RUN request           tck           core_clk      tbc_sync
-BIST acknowledge            core_clk      tck           tbc_sync
 BIST done and running       core_clk      tck           tbc_sync
 BIST fail bits              core_clk      tck           none, stable once done is set
 ==========================  ============  ============  ==================================
@@ -768,10 +767,12 @@ notation, with addresses rising (up), falling (down) or in either order
 
   {any(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); any(r0)}
 
-That is ten operations a word, so a run takes 640 cycles on the 64-word
-data macros, and the 32-word tag macros finish after 320. Each wrapper
-checks its own reads and reports a mismatch two cycles after the read, so
-the run ends with a short drain before bist_done. A macro's fail
+That is ten operations a word, 640 cycles over the 64 words of the data
+macros, and the 32-word tag macros take part in the lower half of each
+sweep. Each wrapper checks its own reads and reports a mismatch two cycles
+after the read. bist_done therefore rises 645 cycles after bist_start: one
+cycle in the bank's input register, one to start the engine, the 640
+operations and three for the check of the last read. A macro's fail
 bit is set on the first read that returns a wrong word and stays set until
 the next bist_start or reset. bist_start also clears every index and vertex
 valid bit and the replacement state. bist_done is cleared at bist_start and
