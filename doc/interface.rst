@@ -69,7 +69,7 @@ bits            field
 ``[79:32]``     vertex named by slot 0; a configuration read returns its data
                 in ``[55:32]``
 ``[31:19]``     request tag
-``[18:16]``     triangle number (zero for configuration)
+``[18:16]``     triangle number (zero for configuration packets and op 11)
 ``[15:13]``     status
 ``[12:0]``      zero
 ==============  =============================================================
@@ -86,7 +86,9 @@ status  name             meaning
 ======  ===============  =====================================================
 
 The status of a fetch does not say whether it hit or missed the cache.
-EMPTY and BAD_SLOT responses read no vertex sector.
+EMPTY and BAD_SLOT responses read no vertex sector. In a CONFIG or ERROR
+response every bit of ``[175:32]`` outside the read data is zero, and a
+write acknowledgment carries zero data.
 
 Fill link request (40 bits)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -109,8 +111,8 @@ A beat has 128 data bits and a 42-bit information field. L2 returns bits
 ``[39:0]`` of the request unchanged in ``l2_fill_info[39:0]`` and the beat
 number in ``l2_fill_info[41:40]``. Beat ``n`` carries sector bits
 ``[128n+127:128n]``. The beats of one sector arrive one after another on the
-link, beat 0 first, with no beat of another sector between them. Sectors may
-return in any order.
+link, beat 0 first, with no beat of another sector between them. Idle
+cycles may come between them. Sectors may return in any order.
 The cache reads ``l2_fill_info`` and ``l2_fill_data`` only in a cycle
 with ``l2_fill_valid`` high, so they may hold any value in other cycles.
 
@@ -153,6 +155,8 @@ accepted request gets exactly one response on the port that sent it.
 Responses of one port may return in any order, so the request tag is the
 only way to match them. tpN_req_ready is low while the core domain is in
 reset, while BIST runs, and for the cycles the configuration decoder needs.
+tpN_req_valid may fall, and tpN_req_data change, before the request is
+accepted.
 
 L2 fill link (fabric_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -236,8 +240,17 @@ fill_data           in   128    beat data
 fill_link_up        in   1      fabric domain out of reset, link running
 fill_ready          out  1      high in cycle t: beat 0 of a sector presented
                                 in cycle t+1 is accepted
-cfg_vwindow         in   7      vertex window
-cfg_inval           in   1      one-cycle invalidate
+cfg_vwindow         in   7      vertex window; a fetch presented in cycle
+                                t uses the value of cycle t+3, or after an
+                                index miss the value when its replay
+                                selects the entry
+cfg_inval           in   1      one-cycle invalidate, sent only while
+                                cfg_inval_busy is low, and at least four
+                                cycles after the previous pulse (busy shows
+                                a pulse three cycles later); a fetch
+                                presented in the cycle of the pulse or
+                                later is answered only from sectors
+                                requested after it
 cfg_inval_busy      out  1      an entry of the previous generation is open
 cfg_hit             out  1      one-cycle count of a fetch answered
                                 without a fill
@@ -317,7 +330,8 @@ address  name            type  content
                                ``[2]`` BIST done since reset
 =======  ==============  ====  =================================================
 
-A read of a write-only register returns zero with status CONFIG. A write to
+Bits outside the listed fields are ignored on a write and read as zero. A
+read of a write-only register returns zero with status CONFIG. A write to
 a read-only register, and any access to another address, returns ERROR and
 changes nothing.
 
@@ -432,7 +446,12 @@ In each bank the pooled responses of one port leave round-robin over the
 responses of its port from that bank. A fresh hit whose port is granted
 in cycle 8 leaves at once and can pass it as well, so the interface gives
 no strict bound on how many later responses of a port and bank come
-first.
+first. No bound is given either on how long a pending response waits
+while its port takes responses and streams fetches. The port's grant
+logic then leaves a grant cycle free for pending responses from time to
+time (Minden-TBC specification, Response crossbar and grants), but a
+fresh hit of another port at the same bank takes the bank's response
+slot first, and the grant is lost.
 
 In the top, grants are given for each pair of bank and port, so stalled
 ports never hold back the responses of other ports there. In a bank, two
