@@ -330,22 +330,25 @@ head of the fill FIFO until its bank is ready, and the later beats of the
 sector follow without a handshake. A bank therefore never drops a sector
 for want of a buffer.
 
+A fill rate is measured over a burst of sectors into one bank, from the
+first beat 0 to the last, divided by the number of sectors less one. At
+the top, the beats 0 are timed by the fill credits that the core side
+returns as it takes them from the fill FIFO.
+
 Three buffers keep up with the link for vertex sectors. In the bank
-testbench (run fill_order) a stream of back-to-back vertex sectors is taken
-at 4.55 core cycles a sector, from one beat 0 to the next, and the run
-requires 5.0 or less. The link itself delivers one vertex sector every 5
-core cycles (four beats of 1.25 ns).
+testbench (run fill_order) a burst of 12 back-to-back vertex sectors is
+taken at 4.55 core cycles a sector, and the run requires 5.0 or less. The
+link itself delivers one vertex sector every 5 core cycles (four beats of
+1.25 ns).
 
 Index sectors come faster than a bank can take them. Once a burst has
 settled, a buffer comes free again 12 cycles after its beat 0, so a bank
 takes back-to-back index sectors at three every 12 core cycles,
 against the link's one every 2.5 cycles. A run of index fills to one bank
 therefore fills the fill FIFO, and L2 waits for credits. The fill_order run
-sends a burst of 12 index sectors, which is taken at 3.91 cycles a sector
-from the first beat 0 to the last, and requires 4.0 or less. The top
-bench's fill_burst run sends such a burst into each bank in turn and times
-it by the fill credits that the core side returns, one for each beat that
-it takes from the fill FIFO. It measures 3.91 or 4.09 cycles a sector and
+sends a burst of 12 index sectors, which is taken at 3.91 cycles a sector,
+and requires 4.0 or less. The top bench's fill_burst run sends such a
+burst into each bank in turn. It measures 3.91 or 4.09 cycles a sector and
 requires 4.2 or less, which leaves room for the credits' clock crossing.
 
 Fill ops
