@@ -616,9 +616,13 @@ scan_clk    core_clk and         10 ns     every scanned flop, shift mode only
             fabric_clk
 ==========  ===================  ========  =======================================
 
-The three functional clocks are asynchronous to one another. In shift mode
-the tester drives one 100 MHz clock into both core_clk and fabric_clk, and
-the shift constraints define it as scan_clk on both ports.
+The three functional clocks are asynchronous to one another. Function is
+specified for core_clk periods from 1.0 to 3.5 ns and fabric_clk periods
+from 1.25 to 2.75 ns, at any phase, which keeps each period below three
+periods of the other clock, as a fabric reset needs (see Resets). In shift
+mode the tester drives one 100 MHz clock into both core_clk and
+fabric_clk, and the shift constraints define it as scan_clk on both
+ports.
 
 ==========================  ============  ============  ==================================
 crossing                    from          to            synchronizer
@@ -694,6 +698,15 @@ so that the jump back to zero is never read as a count. A beat read in
 the window before that is a whole beat that the FIFO once held, which the
 assembly rules either use correctly or drop. The fill link model checks
 this window.
+
+The fill link's core-side reset stage falls at the third core_clk edge
+after fabric_rst_n falls. The write pointer clears at the fourth
+fabric_clk edge and reaches the core side at the second core_clk edge
+after that, so the order holds when the first core_clk edge after the
+fall comes before that fourth fabric_clk edge. At any phase this needs the
+core_clk period below three fabric_clk periods. The fabric side must likewise be in its reset
+before the core side's cleared pointers reach it, which needs the
+fabric_clk period below three core_clk periods.
 
 A TAP reset returns the TAP to Test-Logic-Reset with IDCODE selected. It
 does not touch the core or fabric domains, and a BIST run in progress goes
