@@ -75,7 +75,8 @@ ports                       clock       input   output  modes
 tp\*                        core_clk    400     450     func, capture, bist
 l2\_\*                      fabric_clk  625     625     func, capture, bist
 tms, tdi, tdo               tck         10000   10000   all four
-scan_in, scan_out           core_clk    500     500     func, capture, bist
+scan_out[2:5], [10:13]      fabric_clk          625     func, capture, bist
+scan_in, other scan_out     core_clk    500     500     func, capture, bist
 tp\*, l2\_\*, scan\_\*      scan_clk    5000    5000    shift
 ==========================  ==========  ======  ======  ======================
 
@@ -91,13 +92,13 @@ output delay is given against the falling edge. It then has half a tck
 period from its launch, and the board the other half. Against the rising
 edge the same budget would leave nothing.
 
-Outside shift mode the scan ports take half of the core_clk period, which
-is what the specification's rule for all other ports asks. scan_in[k] runs
-straight into a segment of bank k/2, so the wire from the west edge to that
-bank and the bank's own input path share 1000 - 500 - 30 = 470 ps. For the
-banks in the east columns that is about 500 um of wire, and the layout has
-to buffer it well or the chain has to start on a flop of the top near the
-pin. Each chain ends on a rising-edge flop of the top.
+Outside shift mode each scan output takes half the period of the clock of
+its chain's last flop, as the specification's Scan chains asks, and
+scan_in half of the core_clk period. scan_in[k] runs straight into the
+first flop of a segment of bank k/2, which takes its functional input
+while scan_en is low, so in these modes the setup check from scan_in
+through the bank's scan_in pin is cut and only hold is checked. Each chain
+ends on a rising-edge flop of the top.
 
 Bank ports
 ----------
