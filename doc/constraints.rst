@@ -108,7 +108,7 @@ them over one core_clk cycle. Of the 970 ps left after the setup
 uncertainty, the top gets 600 ps to deliver an input and 650 ps to take an
 output, and the bank keeps the rest. Both count from the mean clock arrival
 at the bank's registers. The top's tree is balanced to the banks' pin
-latency plus their internal insertion delay (200 ps at most), so a top
+latency plus their internal insertion delay (about 200 ps), so a top
 flop and a bank flop see the edge at about the same time, and we allow
 30 ps for what the balance misses.
 

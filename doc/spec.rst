@@ -889,7 +889,7 @@ A response could not cross from a bank to the south edge in one cycle and
 still meet that window, so the response crossbar has its spine register.
 
 The bank pins are the latest sinks of the top's tree, because each bank
-adds its own tree of up to 200 ps behind its pin. The top therefore takes
+adds its own tree of about 200 ps behind its pin. The top therefore takes
 them off the tree builder and drives them from a trunk of seven BUFx24
 cells:
 
