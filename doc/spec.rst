@@ -619,8 +619,10 @@ scan_clk    core_clk and         10 ns     every scanned flop, shift mode only
 The three functional clocks are asynchronous to one another. Function is
 specified for core_clk periods from 1.0 to 3.5 ns and fabric_clk periods
 from 1.25 to 2.75 ns, at any phase, which keeps each period below three
-periods of the other clock, as a fabric reset needs (see Resets). In shift
-mode the tester drives one 100 MHz clock into both core_clk and
+periods of the other clock, as a fabric reset needs (see Resets). Longer
+core_clk periods, such as the eighth of the core rate in one bench run
+(see Verification), are specified only while fabric_rst_n stays high. In
+shift mode the tester drives one 100 MHz clock into both core_clk and
 fabric_clk, and the shift constraints define it as scan_clk on both
 ports.
 
