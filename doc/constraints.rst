@@ -39,7 +39,7 @@ Each mode is set by case analysis on the test pins.
 mode     test_mode  scan_en  also held
 =======  =========  =======  ==================================================
 func     0          0
-shift    1          1
+shift    1          free
 capture  1          0
 bist     0          0        bist_mode at 1 (bank port, and the banks' pins at
                              the top)
@@ -48,6 +48,19 @@ bist     0          0        bist_mode at 1 (bank port, and the banks' pins at
 test_mode is not read inside the bank, so the bank's modes are set by
 scan_en alone, and its func and capture files differ only in their
 comments.
+
+In shift mode scan_en is left free at both levels, with its input delay of
+half the scan_clk period, so that the sign-off and the flat timing time its
+whole network: from the pin through the top's buffer tree into both
+segments of every bank, to each scan flop's scan enable and each clock
+gate's test enable. scan_en changes with the clocks stopped, between the
+last shift edge and the first capture pulse and again before shifting
+resumes, and the setup check against the next scan_clk edge bounds its
+settling time. Functional paths are then timed at the shift period too.
+Their setup has ten times the functional period, and their hold is that of
+func mode, because the same trees carry scan_clk, except between core and
+fabric flops, which the layout repairs under scan_clk for this reason (see
+Constraints for synthesis and layout).
 
 The BIST select is a register at both levels. At the top it is the BIST
 controller's bist_mode flop, and inside the bank the input register that
@@ -196,8 +209,8 @@ exception                       modes            reason
 ==============================  ===============  =================================
 case on test_mode (top)         all four         the tester holds it for a whole
                                                  test
-case on scan_en                 all four         shift or no shift, for the whole
-                                                 mode
+case on scan_en                 func, capture,   no shift, for the whole mode
+                                bist
 case on bist_mode               bist             held at 1 through a March C- run
                                                  (see Modes)
 bound from the reset ports      all four         core_rst_n and fabric_rst_n are

@@ -7,9 +7,11 @@ set_clock_uncertainty -setup 30 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
 # mode
-# test_mode is not read inside the bank, so scan_en alone sets the mode.
-# Every scan flop takes its scan input while shifting.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so its network to every scan flop and clock gate
+# enable is timed from its input delay below. It changes with the clock
+# stopped, between the last shift edge and the first capture pulse, and
+# must settle within one shift period. Functional paths are then timed at
+# the shift period as well, which costs nothing.
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -16,8 +16,10 @@ set_clock_uncertainty -hold 8 [get_clocks tck]
 # The tester holds test_mode high for the whole scan test, so every reset
 # follows its port.
 set_case_analysis 1 [get_ports test_mode]
-# Every scan flop takes its scan input while shifting.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so its tree into the top's flops and both segments
+# of every bank is timed from its input delay below. It changes with the
+# clocks stopped, between the last shift edge and the first capture pulse,
+# and must settle within one shift period.
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
