@@ -12,6 +12,8 @@ module tbc_top_tb;
   // their port granted pass it too. With 400 seeds of port_stall no response
   // was passed by more than 33 (record Surviving mutants).
   localparam int PASS_LIMIT = 64;
+  localparam int STOPPED_ANSWER_LIMIT = 100;
+  localparam int REFILL_LIMIT = 2000;
 
   // Plusargs and clocks
   real       period_ns;
@@ -1212,6 +1214,109 @@ module tbc_top_tb;
     wait_quiet(20000);
     pass_limit = 0;
     $display("slow consumers: a response was passed by %0d later fetches of its port and bank at most", most_passed);
+    stopped_port_config();
+  endtask
+
+  function automatic order_t model_read(bit [5:0] register);
+    order_t order;
+    order = config_order(OP_READ, register, 24'd0);
+    order.expect_known = 1;
+    order.from_model = 1;
+    return order;
+  endfunction
+
+  // Port 0's consumer stops with 20 hits and an IDENT read behind them. The
+  // register reads and hits of the other ports must still be answered at
+  // once, and port 0 gets every response when it resumes.
+  task automatic stopped_port_config();
+    bit [29:0] sectors[5];
+    bit [2:0]  triangles[5];
+    bit [5:0]  registers[4];
+    int        counts_before[4];
+    int        config_cycles[4];
+    int        fetch_cycles[4];
+    int        requests_before;
+    int        answered;
+    longint    start;
+
+    // one cached sector a port on a bank of its own, and a second for port 0
+    registers = '{REG_IDENT, REG_IDENT, REG_VWINDOW, REG_STATUS};
+    for (int n = 0; n < 5; n++) begin
+      bit [4:0] set;
+      set = 5'(rng.below(16));
+      triangles[n] = 3'(rng.below(8));
+      sectors[n] = index_address(22'd0, set, 3'(n == 4 ? 0 : 2 * n + 1));
+      orders[n % 4].push_back(fetch_order(sectors[n], triangles[n]));
+    end
+    wait_quiet(2000);
+
+    // A bank keeps at most 12 responses of a stopped port, so port 0's hits
+    // are split over two banks. With all 20 on one bank, the last ones and
+    // the IDENT read would wait in port 0's own queue.
+    requests_before = l2_requests;
+    for (int p = 0; p < 4; p++) counts_before[p] = port_responses[p];
+    rsp_mode[0] = 2;
+    for (int i = 0; i < 20; i++) orders[0].push_back(fetch_order(sectors[i % 2 * 4], triangles[i % 2 * 4]));
+    orders[0].push_back(model_read(registers[0]));
+    cycles(100);
+
+    // a register read, then a hit, on each other port
+    for (int p = 1; p < 4; p++) begin
+      config_answered[p] = 0;
+      config_cycles[p] = -1;
+      fetch_cycles[p] = -1;
+      orders[p].push_back(model_read(registers[p]));
+      orders[p].push_back(fetch_order(sectors[p], triangles[p]));
+    end
+    start = cycle;
+    answered = 0;
+    while (answered < 6 && cycle - start < 3 * STOPPED_ANSWER_LIMIT) begin
+      cycles(1);
+      for (int p = 1; p < 4; p++) begin
+        if (config_cycles[p] < 0 && config_answered[p]) begin
+          config_cycles[p] = int'(cycle - start);
+          answered++;
+        end
+        if (fetch_cycles[p] < 0 && port_responses[p] - counts_before[p] - int'(config_answered[p]) > 0) begin
+          fetch_cycles[p] = int'(cycle - start);
+          answered++;
+        end
+      end
+    end
+    for (int p = 1; p < 4; p++) begin
+      if (config_cycles[p] < 0)
+        fail($sformatf("port %0d: read of register %h not answered in %0d cycles while port 0 was stopped (limit %0d)",
+                       p, registers[p], 3 * STOPPED_ANSWER_LIMIT, STOPPED_ANSWER_LIMIT));
+      else if (config_cycles[p] > STOPPED_ANSWER_LIMIT)
+        fail($sformatf("port %0d: read of register %h answered in %0d cycles while port 0 was stopped (limit %0d)",
+                       p, registers[p], config_cycles[p], STOPPED_ANSWER_LIMIT));
+      if (fetch_cycles[p] < 0)
+        fail($sformatf("port %0d: hit on ia %h not answered in %0d cycles while port 0 was stopped (limit %0d)",
+                       p, sectors[p], 3 * STOPPED_ANSWER_LIMIT, STOPPED_ANSWER_LIMIT));
+      else if (fetch_cycles[p] > STOPPED_ANSWER_LIMIT)
+        fail($sformatf("port %0d: hit on ia %h answered in %0d cycles while port 0 was stopped (limit %0d)",
+                       p, sectors[p], fetch_cycles[p], STOPPED_ANSWER_LIMIT));
+    end
+    if (answered == 6)
+      $display("port 0 stopped: register reads of ports 1 to 3 answered in %0d, %0d and %0d cycles", config_cycles[1],
+               config_cycles[2], config_cycles[3]);
+
+    // port 0 resumes and takes all 21 responses
+    rsp_mode[0] = 0;
+    start = cycle;
+    while (port_responses[0] - counts_before[0] < 21) begin
+      if (cycle - start > 1000) begin
+        fail($sformatf("port 0 got %0d of its 21 responses in 1000 cycles after its consumer resumed",
+                       port_responses[0] - counts_before[0]));
+        finish();
+      end
+      cycles(1);
+    end
+    wait_quiet(2000);
+    if (port_responses[0] - counts_before[0] != 21)
+      fail($sformatf("port 0 got %0d responses for its 21 requests", port_responses[0] - counts_before[0]));
+    if (l2_requests != requests_before)
+      fail($sformatf("%0d fill requests while only cached sectors were fetched", l2_requests - requests_before));
   endtask
 
   // configuration registers, errors, VWINDOW ordering and the counters
@@ -1739,6 +1844,86 @@ module tbc_top_tb;
     wait_quiet(20000);
     l2_repeat_rate = 0;
     $display("%0d sectors sent twice", l2_repeats);
+    drain_after_repeats();
+  endtask
+
+  // The sectors sent twice are long gone. A core reset must still end its
+  // drain and fetch again, and a BIST run must still start and reopen the
+  // ports.
+  task automatic drain_after_repeats();
+    int         length;
+    int         requests_before;
+    int         responses_before;
+    longint     start;
+    longint     closed;
+    bit         done;
+    bit         running;
+    bit [63:0]  fails;
+    bit [127:0] captured;
+
+    cycles(300);
+    length = rng.between(4, 20);
+    core_reset(length, '0, 0);
+
+    // sectors that were cached before the reset, one on each port
+    requests_before = l2_requests;
+    responses_before = responses;
+    for (int p = 0; p < 4; p++) begin
+      bit [4:0] set;
+      bit [2:0] triangle;
+      set = 5'(rng.below(16));
+      triangle = 3'(rng.below(8));
+      orders[p].push_back(fetch_order(index_address(22'd0, set, 3'(2 * p)), triangle));
+    end
+    start = cycle;
+    while (responses - responses_before < 4) begin
+      if (cycle - start > REFILL_LIMIT) begin
+        fail($sformatf("core reset of %0d cycles: %0d of 4 fetches answered and %0d fill requests sent in the %0d cycles after it",
+                       length, responses - responses_before, l2_requests - requests_before, REFILL_LIMIT));
+        finish();
+      end
+      cycles(1);
+    end
+    $display("core reset of %0d cycles: 4 misses answered in %0d cycles", length, cycle - start);
+    wait_quiet(4000);
+
+    // BIST
+    start = cycle;
+    tap_ir(IR_MBIST_RUN);
+    tap_dr(1, 128'd1, captured);
+    set_clear(start, start);
+    while (req_ready[0] || req_ready[1] || req_ready[2] || req_ready[3]) begin
+      if (cycle - start > 1000) begin
+        fail("request ports not closed 1000 cycles after MBIST_RUN");
+        finish();
+      end
+      cycles(1);
+    end
+    closed = cycle;
+    while (!(req_ready[0] && req_ready[1] && req_ready[2] && req_ready[3])) begin
+      if (cycle - start > 4000) begin
+        fail($sformatf("request ports still closed 4000 cycles after MBIST_RUN, ready %b%b%b%b", req_ready[3],
+                       req_ready[2], req_ready[1], req_ready[0]));
+        finish();
+      end
+      cycles(1);
+    end
+    $display("BIST after the core reset: request ports closed for %0d cycles", cycle - closed);
+    config_model.bist_done = 1;
+    tap_status(done, running, fails);
+    if (!done || running || fails != 0) fail($sformatf("MBIST_STATUS %b %b %h after the run", done, running, fails));
+
+    responses_before = responses;
+    orders[1].push_back(fetch_order(index_address(22'd0, 5'd3, 3'd5), 3'd2));
+    start = cycle;
+    while (responses == responses_before) begin
+      if (cycle - start > REFILL_LIMIT) begin
+        fail($sformatf("fetch after BIST not answered in %0d cycles", REFILL_LIMIT));
+        finish();
+      end
+      cycles(1);
+    end
+    wait_quiet(4000);
   endtask
 
   // Core clock at an eighth of its rate against the fabric clock. A credit
