@@ -470,9 +470,9 @@ vertex window value, the one in its bank when the fetch selects its entry,
 and a fetch that waits for a vertex sector keeps the vertex address that it
 formed.
 
-The configuration unit takes one packet at a time. Packets of one port are
-taken in the order in which they were accepted, so a read after a write on
-the same port returns the written value. Between packets of different
+The configuration unit executes one packet at a time. Packets of one port
+are taken in the order in which they were accepted, so a read after a write
+on the same port returns the written value. Between packets of different
 ports that arrive together the order is free, the write taken last wins,
 and a read returns the value before or after a write of another port.
 

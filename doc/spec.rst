@@ -428,7 +428,7 @@ fill link          a miss place for each bank, miss arbiter, request
                    FIFO to the fabric side, fill FIFO from it, credits,
                    outstanding-sector count, fill broadcast
 configuration      registers, broadcast to the banks, invalidate sequencing,
-                   counters
+                   counters, a response place for each port
 test               IEEE 1149.1 TAP, BIST controller, reset synchronizers
 =================  ===========================================================
 
@@ -489,11 +489,12 @@ grants, in this order:
 1. the bank to which the crossbar presented a fetch of port p eight cycles
    earlier, so that a hit leaves in cycle 9 without waiting;
 2. round-robin among the banks whose rsp_pending[p] bit is set and the
-   configuration unit when it holds a response for the port.
+   configuration unit when the port's response place in that unit is full.
 
-The grants are given for each pair of bank and port, so a port whose
-consumer has stopped reserves places only in its own output stage and
-never holds back a grant of another port. Two ports may grant the same
+The grants are given for each pair of source and port, and the
+configuration unit answers each port from a place of its own, so a port
+whose consumer has stopped reserves places only in its own output stage
+and never holds back a grant of another port. Two ports may grant the same
 bank in one cycle. The bank then sends one response and the other grant is
 lost. A lost grant, or a grant for a fetch that missed, releases its
 reserved place when no response for the port comes from that bank in the
@@ -552,14 +553,27 @@ before the bank sees the link up.
 Configuration
 ~~~~~~~~~~~~~
 
-The configuration unit takes one packet at a time from the request
-crossbar and answers it on the port that sent it. Its registers are listed
-in Minden-TBC interface, Configuration registers. A write to VWINDOW is
-broadcast to every bank over registers, and the response is sent only
-after a fixed delay of at least the broadcast depth, so that the new value
-is in every bank before any request accepted after the response can reach
-one. A write to INVALIDATE waits until cfg_inval_busy is low in every bank,
-then pulses cfg_inval, and answers after the pulse has reached every bank.
+The configuration unit executes one packet at a time, taken round-robin
+from the queue heads, and answers it on the port that sent it. Its
+registers are listed in Minden-TBC interface, Configuration registers.
+
+Each port has one response place in the unit, which holds the request tag,
+the status and the read value. The answer is written into the place of its
+port, and a full place is a pending response of that port's grant logic
+(source 8). A grant puts the answer on the port's own input of the 9:1
+selection two cycles later, as a bank does, so the answers of two ports
+never compete for one grant. The unit takes no packet from a port whose
+place is full or whose answer is on its way to the spine register. A port
+whose consumer has stopped therefore holds only its own place, and the
+unit goes on taking the packets of the other ports. A further
+configuration packet of the stopped port waits at the head of its queue.
+
+A write to VWINDOW is broadcast to every bank over registers, and its
+answer is written into the place only after a fixed delay of at least the
+broadcast depth, so that the new value is in every bank before any request
+accepted after the response can reach one. A write to INVALIDATE waits
+until cfg_inval_busy is low in every bank, then pulses cfg_inval, and its
+answer is written after the pulse has reached every bank.
 While CONTROL[0] is set, the counters add up the cfg_hit and cfg_miss
 pulses of all eight banks, up to eight of each a cycle.
 

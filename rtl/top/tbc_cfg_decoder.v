@@ -1,9 +1,11 @@
-// Configuration decoder. It takes one configuration packet at a time from
-// the queue heads (round-robin over the ports), answers reads at once and
-// holds the answer to a write until the new value has reached every bank.
-// An invalidate first waits until no bank has an entry of the previous
-// generation open. The answer then waits as a pending response of its port
-// until that port's grant logic grants source 8.
+// Configuration decoder. It executes one configuration packet at a time,
+// taken round-robin from the queue heads, and writes the answer into a
+// response place of the packet's port: at once for a read, and for a write
+// once the new value has reached every bank. An invalidate first waits until
+// no bank has an entry of the previous generation open. Each place waits as
+// a pending response until its port's grant logic grants source 8, so a
+// port whose consumer has stopped holds only its own place, and the decoder
+// takes no packet from a port whose place is still in use.
 module tbc_cfg_decoder (
   input  wire         core_clk,
   input  wire         reset_n,
@@ -12,9 +14,8 @@ module tbc_cfg_decoder (
   output wire [3:0]   take,
   input  wire [3:0]   grant,
   output wire [3:0]   pending,
-  output reg          rsp_valid,
-  output wire [1:0]   rsp_port,
-  output wire [175:0] rsp_data,
+  output reg  [3:0]   rsp_valid,
+  output wire [703:0] rsp_data,
   output reg  [6:0]   cfg_vwindow,
   output reg          cfg_inval,
   input  wire [7:0]   cfg_inval_busy,
@@ -33,19 +34,22 @@ module tbc_cfg_decoder (
     rst_n <= reset_n;
   end
 
-  localparam [2:0] IDLE    = 3'd0;
-  localparam [2:0] EXECUTE = 3'd1;
-  localparam [2:0] INVAL   = 3'd2;
-  localparam [2:0] SETTLE  = 3'd3;
-  localparam [2:0] RESPOND = 3'd4;
-  localparam [2:0] PRESENT = 3'd5;
+  localparam [1:0] IDLE    = 2'd0;
+  localparam [1:0] EXECUTE = 2'd1;
+  localparam [1:0] INVAL   = 2'd2;
+  localparam [1:0] SETTLE  = 2'd3;
 
   localparam [2:0] STATUS_CONFIG = 3'd3;
   localparam [2:0] STATUS_ERROR  = 3'd4;
 
   localparam [23:0] IDENT = 24'h7BC001;
 
-  reg [2:0] state;
+  reg [1:0] state;
+
+  // response places: full while the answer waits for a grant, sending from
+  // the grant until the answer is on rsp_
+  reg [3:0] full;
+  reg [3:0] sending;
 
   // packet intake
   wire [3:0] is_config;
@@ -60,29 +64,27 @@ module tbc_cfg_decoder (
   tbc_rr_arbiter #(.WIDTH(4)) u_port_arbiter (
     .clk     (core_clk),
     .rst_n   (rst_n),
-    .request (is_config & {4{state == IDLE}}),
+    .request (is_config & ~full & ~sending & {4{state == IDLE}}),
     .advance (|take),
     .grant   (take)
   );
 
-  // op, address, data and tag of the packet taken
-  wire [44:0] packet = ({45{take[0]}} & head_packet[44:0])
-                     | ({45{take[1]}} & head_packet[89:45])
-                     | ({45{take[2]}} & head_packet[134:90])
-                     | ({45{take[3]}} & head_packet[179:135]);
+  // op, address and data of the packet taken
+  wire [31:0] packet = ({32{take[0]}} & head_packet[44:13])
+                     | ({32{take[1]}} & head_packet[89:58])
+                     | ({32{take[2]}} & head_packet[134:103])
+                     | ({32{take[3]}} & head_packet[179:148]);
 
   reg [1:0]  op;
   reg [5:0]  address;
   reg [23:0] write_data;
-  reg [12:0] tag;
   reg [1:0]  port;
 
   always @(posedge core_clk) begin
     if (take != 4'd0) begin
-      op <= packet[44:43];
-      address <= packet[42:37];
-      write_data <= packet[36:13];
-      tag <= packet[12:0];
+      op <= packet[31:30];
+      address <= packet[29:24];
+      write_data <= packet[23:0];
       port <= {take[3] | take[2], take[3] | take[1]};
     end
   end
@@ -161,26 +163,16 @@ module tbc_cfg_decoder (
   // Answer. A write waits SETTLE cycles, enough for the value or the
   // invalidate pulse to pass the bank's input register and for
   // cfg_inval_busy to follow before the next invalidate looks at it.
-  reg [2:0]  status;
-  reg [23:0] value;
-  reg [1:0]  settle_count;
-
-  always @(posedge core_clk) begin
-    if (state == EXECUTE) begin
-      status <= error ? STATUS_ERROR : STATUS_CONFIG;
-      value <= (is_read & !error) ? read_value : 24'd0;
-    end
-  end
+  reg [1:0] settle_count;
+  wire      answered = ((state == EXECUTE) & !writing) | ((state == SETTLE) & (settle_count == 2'd3));
 
   always @(posedge core_clk) begin
     if (!rst_n) begin
       state <= IDLE;
       cfg_inval <= 1'b0;
       settle_count <= 2'd0;
-      rsp_valid <= 1'b0;
     end else begin
       cfg_inval <= 1'b0;
-      rsp_valid <= 1'b0;
       settle_count <= settle_count + 2'd1;
       case (state)
         IDLE: begin
@@ -190,7 +182,7 @@ module tbc_cfg_decoder (
         EXECUTE: begin
           settle_count <= 2'd0;
           if (!writing)
-            state <= RESPOND;
+            state <= IDLE;
           else if (address == 6'h03)
             state <= INVAL;
           else
@@ -205,23 +197,52 @@ module tbc_cfg_decoder (
         end
         SETTLE: begin
           if (settle_count == 2'd3)
-            state <= RESPOND;
-        end
-        RESPOND: begin
-          if (grant[port])
-            state <= PRESENT;
-        end
-        default: begin
-          rsp_valid <= 1'b1;
-          state <= IDLE;
+            state <= IDLE;
         end
       endcase
     end
   end
 
-  assign pending = (state == RESPOND) ? (4'd1 << port) : 4'd0;
-  assign rsp_port = port;
-  assign rsp_data = {120'd0, value, tag, 3'd0, status, 13'd0};
-  assign idle = state == IDLE;
+  // One place a port. The tag is written when the packet is taken, status
+  // and value when it executes, and the place is full once the answer may
+  // be sent. A grant of source 8 puts the answer on rsp_ two cycles later,
+  // as a bank does.
+  generate
+    for (p = 0; p < 4; p = p + 1) begin : g_place
+      reg [12:0] tag;
+      reg        error_seen;
+      reg [23:0] value;
+
+      always @(posedge core_clk) begin
+        if (take[p])
+          tag <= head_packet[45*p+12:45*p];
+        if ((state == EXECUTE) & (port == p)) begin
+          error_seen <= error;
+          value <= (is_read & !error) ? read_value : 24'd0;
+        end
+      end
+
+      assign rsp_data[176*p+175:176*p] = {120'd0, value, tag, 3'd0,
+                                          error_seen ? STATUS_ERROR : STATUS_CONFIG, 13'd0};
+    end
+  endgenerate
+
+  wire [3:0] answer_port = answered ? (4'd1 << port) : 4'd0;
+  wire [3:0] granted = grant & full;
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      full <= 4'd0;
+      sending <= 4'd0;
+      rsp_valid <= 4'd0;
+    end else begin
+      full <= (full & ~granted) | answer_port;
+      sending <= granted;
+      rsp_valid <= sending;
+    end
+  end
+
+  assign pending = full;
+  assign idle = (state == IDLE) & (full == 4'd0) & (sending == 4'd0);
 
 endmodule

@@ -172,9 +172,8 @@ module tbc_top (
   wire [651:0] spine_data;
   wire [3:0]   response_taken;
   wire [3:0]   config_pending;
-  wire         config_rsp_valid;
-  wire [1:0]   config_rsp_port;
-  wire [175:0] config_rsp_data;
+  wire [3:0]   config_rsp_valid;
+  wire [703:0] config_rsp_data;
   wire         config_idle;
   wire         link_idle;
 
@@ -182,6 +181,8 @@ module tbc_top (
   genvar p;
   generate
     for (p = 0; p < 4; p = p + 1) begin : g_port
+      localparam [1:0] PORT = p;
+
       tbc_req_port u_req_port (
         .core_clk      (core_clk),
         .reset_n       (core_reset_n),
@@ -228,9 +229,9 @@ module tbc_top (
         .reset_n      (core_reset_n),
         .scan_en      (scan_en),
         .select       (select[9*p+8:9*p]),
-        .source_valid ({config_rsp_valid, rsp_valid}),
-        .source_port  ({config_rsp_port, rsp_port}),
-        .source_data  ({config_rsp_data, rsp_data}),
+        .source_valid ({config_rsp_valid[p], rsp_valid}),
+        .source_port  ({PORT, rsp_port}),
+        .source_data  ({config_rsp_data[176*p+175:176*p], rsp_data}),
         .spine_room   (spine_room[p]),
         .arrived      (arrived[p]),
         .spine_valid  (spine_valid[p]),
@@ -295,7 +296,6 @@ module tbc_top (
     .grant          ({grant[35], grant[26], grant[17], grant[8]}),
     .pending        (config_pending),
     .rsp_valid      (config_rsp_valid),
-    .rsp_port       (config_rsp_port),
     .rsp_data       (config_rsp_data),
     .cfg_vwindow    (cfg_vwindow),
     .cfg_inval      (cfg_inval),
