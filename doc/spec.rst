@@ -426,7 +426,7 @@ response crossbar  grant logic for each port, a 9:1 selection (eight banks
                    the output stage
 fill link          a miss place for each bank, miss arbiter, request
                    FIFO to the fabric side, fill FIFO from it, credits,
-                   outstanding-sector count, fill broadcast
+                   outstanding-sector bits, fill broadcast
 configuration      registers, broadcast to the banks, invalidate sequencing,
                    counters, a response place for each port
 test               IEEE 1149.1 TAP, BIST controller, reset synchronizers
@@ -529,13 +529,23 @@ is short, because fill ops have first priority at a bank's issue and free
 their buffers a fixed number of cycles later. The fabric side pulses
 l2_fill_credit once for each place that the core side frees.
 
-The outstanding-sector count, in the core domain, counts the requests
-written into the request FIFO minus the sectors whose last beat has been
-broadcast. It is decremented from the fill broadcast register, one cycle
-after the beat left the FIFO, so that no path runs from the fabric-clocked
-FIFO words into the counter. It is cleared only by the core-side copy of
-the fabric reset, so it survives a core reset. At most eight banks of 12
-entries can be waiting for sectors, 96 in all, within the eight-bit count.
+The outstanding-sector bits, in the core domain, hold one bit for each bank
+and merge entry, 96 in all, and a sector is outstanding while its bit is
+set. A bit is set in the cycle after the request of its bank and entry is
+written into the request FIFO. It is cleared by the last beat of a sector
+with that bank and entry in l2_fill_info, but only if it was already set
+when that sector's beat 0 was broadcast. A sector that L2 sends a second
+time directly behind the first therefore finds the bit clear and clears
+nothing, even when its entry is requested again between the copy's beat 0
+and its last beat. One bit an entry is enough, because a bank requests an
+entry again only after its sector has arrived or after the link has been
+down, and no bit is set when the link comes up again.
+
+The bits are set from a register of the forwarded bank, so that they add no
+load to the miss arbiter's path into the request FIFO, and cleared from the
+fill broadcast register, one cycle after the beat left the FIFO, so that no
+path runs from the fabric-clocked FIFO words into them. Only the core-side
+copy of the fabric reset clears them, so they survive a core reset.
 
 The link is down while the core-side copy of the fabric reset is asserted,
 during a core reset and the drain after it, and for three cycles more.
@@ -691,10 +701,10 @@ Minden-TBC interface, Resets.
 A core reset clears the banks (valid bits, merge entries, waiters, pool,
 fill buffer), the port stage, the crossbars, the miss places, the
 configuration registers and the BIST controller. It leaves the core sides
-of both FIFOs, their pointers and the outstanding-sector count as they
+of both FIFOs, their pointers and the outstanding-sector bits as they
 are, because L2 may still return sectors requested before the reset. When
 the core reset ends, the fill link drains: it reads and drops every fill
-beat and takes no miss from the banks until the outstanding count is zero.
+beat and takes no miss from the banks until no sector is outstanding.
 Then it works normally. The banks accept fetches during the drain, and
 their misses wait in the merge tables until the drain ends. The first fetch
 after a core reset therefore misses, and it is answered from a fill that is
@@ -702,7 +712,7 @@ requested after the drain.
 
 A fabric reset clears both FIFOs, each side through its own synchronized
 copy of fabric_rst_n, reinitializes the credits and clears the
-outstanding-sector count. The banks keep their entries and waiters, drop
+outstanding-sector bits. The banks keep their entries and waiters, drop
 any partly assembled sector, and send their issued entries again once the
 link is up. Hits go on being answered throughout, and a fetch that misses
 in the first cycle after a fabric reset is answered once its fill request

@@ -4,11 +4,13 @@
 // pulses, and leave one a cycle on a registered broadcast to the bank that
 // l2_fill_info names. Beat 0 of a sector leaves only in a cycle in which its
 // bank's fill_ready is high, and the later beats of the sector follow it as
-// they arrive. The FIFOs, the credits and the outstanding-sector count
+// they arrive. The FIFOs, the credits and the outstanding-sector bits
 // belong to the fabric reset; after a core reset the link drops every beat
-// and forwards no miss until the count is back at zero. While the link is
+// and forwards no miss until no sector is outstanding. While the link is
 // down every miss place is emptied and its bank's credit returned.
-module tbc_fill_link (
+module tbc_fill_link #(
+  parameter MERGE_ENTRIES = 12  // as in tbc_bank
+) (
   input  wire          core_clk,
   input  wire          core_reset_n,
   input  wire          link_reset_n,
@@ -57,8 +59,10 @@ module tbc_fill_link (
   localparam [2:0] REQUEST_CREDITS = 3'd4;
 
   // link state, core side
-  reg  [7:0] outstanding;
-  reg        draining;
+  localparam SECTORS = 8 * MERGE_ENTRIES;
+
+  reg  [SECTORS-1:0] outstanding;
+  reg                draining;
   reg  [1:0] settle;
   wire       link_ready = link_rst_n & !draining;
 
@@ -228,7 +232,10 @@ module tbc_fill_link (
     .gated_clk   (beat_clk)
   );
 
+  reg [2:0] fill_bank;
+
   always @(posedge beat_clk) begin
+    fill_bank <= beat_bank;
     fill_beat <= beat_number;
     fill_kind <= beat_kind;
     fill_entry <= beat[163:159];
@@ -237,11 +244,13 @@ module tbc_fill_link (
     fill_data <= beat[127:0];
   end
 
-  // Sectors requested and not yet complete. The count keeps going through
-  // a core reset, so that the drain after it knows when the last old beat
-  // has gone. A sector is counted complete from the broadcast register, one
-  // cycle after its last beat left the FIFO, so that no path runs from the
-  // fabric-clocked FIFO words into the counter.
+  // Sectors requested and not yet complete, one bit a bank and merge entry.
+  // A bit is set once its request has entered the request FIFO and cleared
+  // by the last beat of a sector for that bank and entry. The bits keep going
+  // through a core reset, so that the drain after it knows when the last
+  // old sector has gone. A sector is counted complete from the broadcast
+  // register, one cycle after its last beat left the FIFO, so that no path
+  // runs from the fabric-clocked FIFO words into the bits.
   reg  beat_read;
   wire last_beat = beat_read & (fill_beat == {fill_kind, 1'b1});
 
@@ -252,17 +261,57 @@ module tbc_fill_link (
       beat_read <= beat_ready;
   end
 
+  // The bit of a request is set one cycle after it is forwarded, to keep
+  // the bits off the arbiter's path into the request FIFO. The place still
+  // holds the request then, because its bank waits for the credit.
+  reg [7:0] forwarded;
+
   always @(posedge core_clk) begin
     if (!link_rst_n)
-      outstanding <= 8'd0;
+      forwarded <= 8'd0;
     else
-      outstanding <= outstanding + {7'd0, forwarding} - {7'd0, last_beat};
+      forwarded <= forward;
+  end
+
+  wire [SECTORS-1:0] requested;
+  wire [SECTORS-1:0] addressed;
+
+  generate
+    for (g = 0; g < SECTORS; g = g + 1) begin : g_sector
+      localparam integer BANK = g / MERGE_ENTRIES;
+      localparam integer ENTRY = g % MERGE_ENTRIES;
+
+      assign requested[g] = forwarded[BANK] & (place_data[37*BANK+35:37*BANK+31] == ENTRY);
+      assign addressed[g] = (fill_bank == BANK) & (fill_entry == ENTRY);
+    end
+  endgenerate
+
+  // Only a sector whose bit was set at its beat 0 clears it. A copy that L2
+  // sends directly behind the first finds the bit already clear, and clears
+  // nothing even if its entry is requested again between the copy's beat 0
+  // and its last beat, which would otherwise count that new request complete.
+  reg awaited;
+
+  always @(posedge core_clk) begin
+    if (!link_rst_n)
+      awaited <= 1'b0;
+    else if (beat_read & (fill_beat == 2'd0))
+      awaited <= (outstanding & addressed) != {SECTORS{1'b0}};
+  end
+
+  wire [SECTORS-1:0] completed = {SECTORS{last_beat & awaited}} & addressed;
+
+  always @(posedge core_clk) begin
+    if (!link_rst_n)
+      outstanding <= {SECTORS{1'b0}};
+    else
+      outstanding <= (outstanding & ~completed) | requested;
   end
 
   always @(posedge core_clk) begin
     if (!core_rst_n)
       draining <= 1'b1;
-    else if (outstanding == 8'd0)
+    else if (outstanding == {SECTORS{1'b0}})
       draining <= 1'b0;
   end
 
@@ -280,6 +329,7 @@ module tbc_fill_link (
     end
   end
 
-  assign idle = (place_valid == 8'd0) & (outstanding == 8'd0) & (fill_valid == 8'd0);
+  assign idle = (place_valid == 8'd0) & (forwarded == 8'd0) & (outstanding == {SECTORS{1'b0}})
+              & (fill_valid == 8'd0);
 
 endmodule
