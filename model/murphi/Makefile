@@ -6,13 +6,17 @@ CC = cc
 CFLAGS = -O2 -mcx16
 LDLIBS = -lpthread
 
-CHECKS = fill_link bank_pipeline bank_pipeline_stall
+CHECKS = fill_link fill_link_repeat bank_pipeline bank_pipeline_stall
 COUNTEREXAMPLES = fill_link_clear_on_allocation fill_link_miss_port_kept \
+	fill_link_count_every_last_beat fill_link_clear_without_beat_0 \
 	bank_pipeline_unclaimed_slots bank_pipeline_no_forward \
 	bank_pipeline_early_free bank_pipeline_blocked_replay
 
 # each run is a copy of one model with some constants changed
 MODEL_fill_link = fill_link
+MODEL_fill_link_repeat = fill_link
+EDIT_fill_link_repeat = -e 's/^  REPEATS : 0;/  REPEATS : 1;/' -e 's/^  FABRIC_RESETS : 1;/  FABRIC_RESETS : 0;/' \
+	-e 's/^  INVALIDATES : 2;/  INVALIDATES : 1;/'
 MODEL_bank_pipeline = bank_pipeline
 MODEL_bank_pipeline_stall = bank_pipeline
 EDIT_bank_pipeline_stall = -e 's/^  POOL : 3;/  POOL : 2;/' -e 's/^  POOL_CAP : 2;/  POOL_CAP : 1;/' \
@@ -22,6 +26,12 @@ MODEL_fill_link_clear_on_allocation = fill_link
 EDIT_fill_link_clear_on_allocation = -e 's/CLEAR_BUFFER_ON_ALLOCATION : false/CLEAR_BUFFER_ON_ALLOCATION : true/'
 MODEL_fill_link_miss_port_kept = fill_link
 EDIT_fill_link_miss_port_kept = -e 's/LINK_DOWN_RESETS_MISS_PORT : true/LINK_DOWN_RESETS_MISS_PORT : false/'
+MODEL_fill_link_count_every_last_beat = fill_link
+EDIT_fill_link_count_every_last_beat = $(EDIT_fill_link_repeat) \
+	-e 's/COUNT_EVERY_LAST_BEAT : false/COUNT_EVERY_LAST_BEAT : true/'
+MODEL_fill_link_clear_without_beat_0 = fill_link
+EDIT_fill_link_clear_without_beat_0 = $(EDIT_fill_link_repeat) \
+	-e 's/CLEAR_ONLY_IF_SET_AT_BEAT_0 : true/CLEAR_ONLY_IF_SET_AT_BEAT_0 : false/'
 MODEL_bank_pipeline_unclaimed_slots = bank_pipeline
 EDIT_bank_pipeline_unclaimed_slots = -e 's/READY_COUNTS_CLAIMS : true/READY_COUNTS_CLAIMS : false/'
 MODEL_bank_pipeline_no_forward = bank_pipeline

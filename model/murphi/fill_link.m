@@ -11,11 +11,14 @@ const
   INVALIDATES : 2;
   CORE_RESETS : 1;
   FABRIC_RESETS : 1;
+  REPEATS : 0;
   OUTSTANDING_MAX : REQUEST_FIFO + L2_PLACES + FILL_FIFO;
 
   -- rule choices, set by the Makefile to replay a counterexample
   CLEAR_BUFFER_ON_ALLOCATION : false;
   LINK_DOWN_RESETS_MISS_PORT : true;
+  COUNT_EVERY_LAST_BEAT : false;
+  CLEAR_ONLY_IF_SET_AT_BEAT_0 : true;
 
 type
   EntryId : 0..ENTRIES-1;
@@ -43,11 +46,13 @@ type
     seq : 0..1;
   end;
 
-  -- version is the memory epoch at which L2 read the sector
+  -- version is the memory epoch at which L2 read the sector, and copy
+  -- marks the beats of a sector that L2 sends a second time
   Beat : record
     request : Request;
     number : BeatNumber;
     version : Epoch;
+    copy : boolean;
   end;
 
   MergeEntry : record
@@ -78,9 +83,13 @@ var
   next_seq : 0..1;
   buffer : Assembly;
 
-  -- top, core domain
+  -- top, core domain: the outstanding-sector bits of the bank's entries,
+  -- whether the sector now arriving had its bit set at beat 0, and the
+  -- single count of the weaker reading (COUNT_EVERY_LAST_BEAT)
   miss_queue_full : boolean;
   miss_queue : Request;
+  pending : array [EntryId] of boolean;
+  awaited : boolean;
   outstanding : Outstanding;
   draining : boolean;
 
@@ -96,13 +105,19 @@ var
   request_credits : L2Count;
   fill_freed : FillCount;
 
-  -- L2
+  -- L2, and the entry of a copy whose beat 0 has not yet reached the core
+  -- side
   l2 : array [L2Place] of L2Slot;
   serving : boolean;
   serve_place : L2Place;
+  serve_request : Request;
   serve_beat : BeatNumber;
   serve_version : Epoch;
+  serve_copy : boolean;
   fill_credits : FillCount;
+  repeats_left : 0..REPEATS;
+  copy_ahead : boolean;
+  copy_entry : EntryId;
 
   -- memory epoch, advanced by each invalidate
   epoch : Epoch;
@@ -129,6 +144,12 @@ begin
   return core_side = Running & !core_reset;
 end;
 
+-- fill_link_up as the bank sees it, low during the drain
+function bank_link_up() : boolean;
+begin
+  return link_up() & !draining;
+end;
+
 function fabric_up() : boolean;
 begin
   return fabric_side = Running;
@@ -139,11 +160,51 @@ var n : FillCount;
 begin
   n := 0;
   for i : FillPlace do
-    if i < fill_count & fill_fifo[i].number = beats(fill_fifo[i].request.address) - 1 then
+    if i < fill_count & !fill_fifo[i].copy & fill_fifo[i].number = beats(fill_fifo[i].request.address) - 1 then
       n := n + 1;
     end;
   end;
   return n;
+end;
+
+-- a request of entry e in the request FIFO or in L2, or the last beat of
+-- its sector in the fill FIFO
+function in_flight(e : EntryId) : boolean;
+begin
+  for i : RequestPlace do
+    if i < request_count & request_fifo[i].entry = e then
+      return true;
+    end;
+  end;
+  for i : L2Place do
+    if l2[i].full & l2[i].request.entry = e then
+      return true;
+    end;
+  end;
+  for i : FillPlace do
+    if i < fill_count & !fill_fifo[i].copy & fill_fifo[i].request.entry = e
+       & fill_fifo[i].number = beats(fill_fifo[i].request.address) - 1 then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function none_outstanding() : boolean;
+begin
+  if COUNT_EVERY_LAST_BEAT then
+    return outstanding = 0;
+  end;
+  return forall e : EntryId do !pending[e] end;
+end;
+
+procedure clear_outstanding();
+begin
+  outstanding := 0;
+  for e : EntryId do
+    pending[e] := false;
+  end;
+  awaited := false;
 end;
 
 function l2_count() : L2Count;
@@ -185,6 +246,8 @@ procedure clear_fill_fifo();
 begin
   fill_count := 0;
   undefine fill_fifo;
+  copy_ahead := false;
+  undefine copy_entry;
 end;
 
 procedure pop_request_fifo();
@@ -217,8 +280,12 @@ begin
   end;
   serving := false;
   undefine serve_place;
+  undefine serve_request;
   undefine serve_beat;
   undefine serve_version;
+  undefine serve_copy;
+  copy_ahead := false;
+  undefine copy_entry;
 end;
 
 procedure reset_miss_port();
@@ -233,7 +300,7 @@ procedure bank_beat(b : Beat);
 var e : EntryId;
 begin
   e := b.request.entry;
-  if entry[e].state = Free | entry[e].gen != b.request.gen | entry[e].address != b.request.address then
+  if entry[e].state != Issued | entry[e].gen != b.request.gen | entry[e].address != b.request.address then
     return;
   end;
 
@@ -272,7 +339,7 @@ begin
   next_seq := 0;
   clear_buffer();
   reset_miss_port();
-  outstanding := 0;
+  clear_outstanding();
   draining := false;
   clear_request_fifo();
   clear_fill_fifo();
@@ -280,6 +347,7 @@ begin
   fill_freed := 0;
   clear_l2();
   fill_credits := FILL_FIFO;
+  repeats_left := REPEATS;
   epoch := 0;
   core_reset := false;
   core_side := Running;
@@ -291,10 +359,24 @@ end;
 
 -- bank: a miss allocates an entry
 
+-- A copy comes directly behind its sector, and its beat 0 passes the core
+-- side before the bank can allocate the entry again or send a request for
+-- it, and before such a request reaches the request FIFO. These take about
+-- ten cycles after a fill and four cycles of link up after a drain.
+function copy_holds(e : EntryId) : boolean;
+begin
+  return copy_ahead & copy_entry = e;
+end;
+
+function allocatable(e : EntryId) : boolean;
+begin
+  return entry[e].state = Free & !copy_holds(e);
+end;
+
 ruleset a : Address do
   rule "allocate"
     !core_reset
-    & exists e : EntryId do entry[e].state = Free end
+    & exists e : EntryId do allocatable(e) end
     & !exists e : EntryId do
         entry[e].state != Free & entry[e].address = a & entry[e].gen = bank_gen
       end
@@ -303,7 +385,7 @@ ruleset a : Address do
   begin
     -- lowest free entry, as the hardware picks it
     for e : EntryId do
-      if entry[ENTRIES-1-e].state = Free then
+      if allocatable(ENTRIES-1-e) then
         chosen := ENTRIES-1-e;
       end;
     end;
@@ -319,7 +401,7 @@ end;
 
 ruleset e : EntryId do
   rule "send miss"
-    link_up() & miss_credit = 1 & entry[e].state = Unissued
+    bank_link_up() & miss_credit = 1 & entry[e].state = Unissued & !copy_holds(e)
   ==>
   begin
     assert !miss_queue_full "miss arrives at a full miss queue";
@@ -348,12 +430,18 @@ end;
 
 rule "miss to request FIFO"
   link_up() & !draining & miss_queue_full & request_count < REQUEST_FIFO
+  & !copy_holds(miss_queue.entry)
 ==>
 begin
   request_fifo[request_count] := miss_queue;
   request_count := request_count + 1;
-  assert outstanding < OUTSTANDING_MAX "outstanding count overflows";
-  outstanding := outstanding + 1;
+  if COUNT_EVERY_LAST_BEAT then
+    assert outstanding < OUTSTANDING_MAX "outstanding count overflows";
+    outstanding := outstanding + 1;
+  else
+    assert !pending[miss_queue.entry] "entry requested while outstanding";
+    pending[miss_queue.entry] := true;
+  end;
   miss_queue_full := false;
   undefine miss_queue;
   assert miss_credit = 0 "miss credit returned to a bank that holds one";
@@ -370,13 +458,26 @@ begin
   assert fill_freed < FILL_FIFO "more fill places freed than exist";
   fill_freed := fill_freed + 1;
 
+  if b.number = 0 then
+    awaited := pending[b.request.entry];
+    if b.copy then
+      copy_ahead := false;
+      undefine copy_entry;
+    end;
+  end;
+
   if b.number = beats(b.request.address) - 1 then
-    assert outstanding > 0 "outstanding count underflows";
-    outstanding := outstanding - 1;
+    if COUNT_EVERY_LAST_BEAT then
+      assert outstanding > 0 "outstanding count underflows";
+      outstanding := outstanding - 1;
+    elsif awaited | !CLEAR_ONLY_IF_SET_AT_BEAT_0 then
+      pending[b.request.entry] := false;
+    end;
+    awaited := false;
   end;
 
   if draining then
-    if outstanding = 0 then
+    if none_outstanding() then
       draining := false;
     end;
   else
@@ -413,7 +514,8 @@ begin
   fill_credits := fill_credits + 1;
 end;
 
--- L2: any buffered request, beats of one sector back to back
+-- L2: any buffered request, beats of one sector back to back, and a sector
+-- may be sent a second time directly behind the first
 
 ruleset i : L2Place do
   rule "L2 starts a sector"
@@ -422,33 +524,51 @@ ruleset i : L2Place do
   begin
     serving := true;
     serve_place := i;
+    serve_request := l2[i].request;
     serve_beat := 0;
     serve_version := epoch;
+    serve_copy := false;
   end;
 end;
 
-rule "L2 sends a beat"
-  fabric_up() & serving & fill_credits > 0
-==>
-begin
-  assert fill_count < FILL_FIFO "beat arrives at a full fill FIFO";
-  fill_fifo[fill_count].request := l2[serve_place].request;
-  fill_fifo[fill_count].number := serve_beat;
-  fill_fifo[fill_count].version := serve_version;
-  fill_count := fill_count + 1;
-  fill_credits := fill_credits - 1;
+ruleset again : boolean do
+  rule "L2 sends a beat"
+    fabric_up() & serving & fill_credits > 0
+    & (!again | (!serve_copy & repeats_left > 0 & serve_beat = beats(serve_request.address) - 1))
+  ==>
+  begin
+    assert fill_count < FILL_FIFO "beat arrives at a full fill FIFO";
+    fill_fifo[fill_count].request := serve_request;
+    fill_fifo[fill_count].number := serve_beat;
+    fill_fifo[fill_count].version := serve_version;
+    fill_fifo[fill_count].copy := serve_copy;
+    fill_count := fill_count + 1;
+    fill_credits := fill_credits - 1;
 
-  if serve_beat = beats(l2[serve_place].request.address) - 1 then
-    l2[serve_place].full := false;
-    undefine l2[serve_place].request;
-    serving := false;
-    undefine serve_place;
-    undefine serve_beat;
-    undefine serve_version;
-    assert request_credits < L2_PLACES "request credit returned twice";
-    request_credits := request_credits + 1;
-  else
-    serve_beat := serve_beat + 1;
+    if serve_beat = beats(serve_request.address) - 1 then
+      if !serve_copy then
+        l2[serve_place].full := false;
+        undefine l2[serve_place].request;
+        undefine serve_place;
+        assert request_credits < L2_PLACES "request credit returned twice";
+        request_credits := request_credits + 1;
+      end;
+      if again then
+        repeats_left := repeats_left - 1;
+        serve_beat := 0;
+        serve_copy := true;
+        copy_ahead := true;
+        copy_entry := serve_request.entry;
+      else
+        serving := false;
+        undefine serve_request;
+        undefine serve_beat;
+        undefine serve_version;
+        undefine serve_copy;
+      end;
+    else
+      serve_beat := serve_beat + 1;
+    end;
   end;
 end;
 
@@ -474,7 +594,7 @@ rule "core reset released"
 ==>
 begin
   core_reset := false;
-  if outstanding = 0 then
+  if none_outstanding() then
     draining := false;
   end;
 end;
@@ -511,7 +631,7 @@ begin
   core_side := Held;
   clear_request_fifo();
   clear_fill_fifo();
-  outstanding := 0;
+  clear_outstanding();
   draining := false;
   for e : EntryId do
     if entry[e].state = Issued then
@@ -560,17 +680,19 @@ invariant "fill credits conserved"
 invariant "miss credit conserved"
   !core_reset -> miss_credit + (miss_queue_full ? 1 : 0) = 1;
 
-invariant "outstanding count exact"
+invariant "outstanding sectors exact"
   (fabric_up() & core_side = Running)
-    -> outstanding = request_count + l2_count() + last_beats_in_fifo();
+    -> (COUNT_EVERY_LAST_BEAT
+          ? outstanding = request_count + l2_count() + last_beats_in_fifo()
+          : forall e : EntryId do pending[e] = in_flight(e) end);
 
 invariant "drain only while sectors are outstanding"
-  draining & !core_reset -> outstanding > 0;
+  draining & !core_reset -> !none_outstanding();
 
 -- every open entry gets its sector once resets stop
 liveness "every miss is filled"
   quiet -> (
     forall e : EntryId do entry[e].state = Free end
     & !miss_queue_full & request_count = 0 & fill_count = 0 & l2_count() = 0
-    & outstanding = 0 & !draining & link_up() & fabric_up()
+    & !serving & none_outstanding() & !draining & link_up() & fabric_up()
   );
