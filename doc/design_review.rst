@@ -5,7 +5,10 @@ The plan was reviewed twice before design work, each time against the
 requirements and the plan alone, and only faults that could be shown with a
 failing case were reported. Rows R1 to R11 come from the first review and
 C1 to C5 from the second. Rows F1, F2 and P1 are the faults that the
-protocol models found (Protocol models, Faults found). The fix column gives
+protocol models found (Protocol models, Faults found). Rows D1 and D2 are
+faults of the top's RTL that were shown with a failing case after both
+levels had been signed off. Their fixes change the configuration unit and
+the fill link, and the new bench checks fail on the RTL before the fixes. The fix column gives
 the rule as built, which is now in Minden-TBC specification or Minden-TBC
 interface. The last two columns name the runs that cover each row and their
 result in run release-13, at commit 216f871.
@@ -187,8 +190,9 @@ pass with ``make model``, which runs outside the sign-off and CI.
      - Every fill request carries its entry number and generation, L2
        returns them in every beat, and a beat matches only its own entry.
        After a core reset the fill link drops every beat and sends no miss
-       until an outstanding-sector count that survives the reset reaches
-       zero (Minden-TBC specification, Fill link).
+       until no sector requested before the reset is outstanding, by one
+       bit for each bank and merge entry that survives the reset
+       (Minden-TBC specification, Fill link).
      - * Bank bench, invalidate run.
        * Top bench, invalidate and core_reset runs.
        * Fill link model.
@@ -296,4 +300,38 @@ pass with ``make model``, which runs outside the sign-off and CI.
      - * Bank bench, grant_hold run (a held port offered a fetch on every
          ready cycle).
        * Pipeline model.
+     - pass
+   * - D1
+     - Port 0's consumer holds tp0_rsp_ready low behind 20 hits, and port
+       0 sends a read of IDENT. The configuration unit executes it and
+       waits for a grant of port 0, which needs a free place in port 0's
+       output stage. It takes no other packet meanwhile, so a read on
+       port 1 and the fetch behind it wait until port 0 takes responses
+       again, and a core whose port 0 waits for data fetched on port 1
+       deadlocks.
+     - high
+     - The configuration unit holds one response place for each port and
+       takes the next packet at once. A port whose place is in use takes
+       no further configuration packet (Minden-TBC specification,
+       Configuration).
+     - * Top bench, port_stall run (register reads and hits on ports 1 to
+         3 answered within 100 cycles while port 0 is stopped).
+     - pass
+   * - D2
+     - L2 sends a sector twice, directly one behind the other, and the
+       copy is dropped. The outstanding-sector count was decremented by
+       both last beats, wrapped below zero and never returned to zero, so
+       after the next core reset the fill link drained for ever and an
+       MBIST_RUN closed the ports for good. With other sectors out, the
+       count instead reached zero while a sector requested before the
+       reset was still on its way.
+     - high
+     - One outstanding bit for each bank and merge entry, set when its
+       request enters the request FIFO and cleared by the last beat of its
+       sector only if it was set at that sector's beat 0 (Minden-TBC
+       specification, Fill link).
+     - * Top bench, fill_burst run (every sector sent twice, then a core
+         reset with misses, then a BIST run).
+       * Fill link model, fill_link_repeat check and two counterexamples
+         of the old rule.
      - pass

@@ -1052,7 +1052,7 @@ sweep, after the third sector buffer), about 14% above the estimate. Each
 merge entry adds about 180 registers and 580 cells, mostly its address
 comparators and two waiter places.
 
-The top has 8,137 scanned flops in run top-4.
+The top has 8,359 scanned flops in run top-14.
 Most of them are in the output stages (4 ports x 6 places), the fill FIFO
 (8 x 170), the port registers and spine queues (4 x 5 x 48), and the miss
 places. 1,438 of them are in the fabric domain, mostly the fill FIFO,
@@ -1071,9 +1071,9 @@ it.
 Scan
 ~~~~
 
-With 8,659 flops in each bank and 8,137 at the top, the chains hold about
-8 x 8,659 + 8,137 = 77,400 flops, or about 4,840 a chain. Each bank
-segment holds about 4,330 and the top's share about 510 on average. A 2%
+With 8,659 flops in each bank and 8,359 at the top, the chains hold
+8 x 8,659 + 8,359 = 77,631 flops, or about 4,852 a chain. Each bank
+segment holds about 4,330 and the top's share about 522 on average. A 2%
 balance is then about 97 flops, and one load shifts in about 48 us at
 100 MHz.
 
