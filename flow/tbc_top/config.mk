@@ -189,5 +189,8 @@ export ECO_DELAY_STEPS     = HB1xp67_ASAP7_75t_R 12 HB2xp67_ASAP7_75t_R 18 \
 export ECO_SOUTH_TAP_CELLS = BUFx24_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R \
                              BUFx24_ASAP7_75t_R
 
+# Delay cells after the south tap, at most, where no tap cell is slow enough
+export ECO_SOUTH_DELAY_CELLS = 3
+
 # Finishing, and the GDS with the banks' own merged in
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl

@@ -116,7 +116,9 @@ foreach inst [$block getInsts] {
 # 50 ps past them. The tap's buffer is swapped for the first of a list of
 # slower cells that brings them back within the limit, so that the strip
 # moves no later than it must on the router's extraction, where it already
-# sits after the mean. A whole delay cell after the tap is the last resort.
+# sits after the mean. Delay cells after the tap, one at a time, are the
+# last resort. Each moves the strip by less than its own delay, because the
+# strip's registers are part of the mean.
 lassign [port_skew signoff_slow] mean early late
 utl::info FLW 990 [format "Port registers on the sign-off's parasitics: %.1f to %.1f ps from the mean of %.1f ps." \
   $early $late $mean]
@@ -139,17 +141,29 @@ if { $early < -$skew_limit } {
     $tap_inst setDoNotTouch 0
     replace_cell $tap_driver $tap_cell
     $tap_inst setDoNotTouch 1
-    set tap [get_pins -of_objects [get_nets core_clk_south] -filter "direction == input"]
-    set location [[$block findInst [get_full_name [get_cells -of_objects $tap]]] getLocation]
-    insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins $tap \
-      -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
-      -buffer_name core_clk_south_eco -net_name core_clk_south_eco
-    lassign [port_skew signoff_slow] mean early late
-    utl::info FLW 991 [format "South tap delayed: port registers %.1f to %.1f ps from the mean of %.1f ps." \
-      $early $late $mean]
+    set south_net core_clk_south
+    for { set count 1 } { $count <= $::env(ECO_SOUTH_DELAY_CELLS) && $early < -$skew_limit } { incr count } {
+      set tap [get_pins -of_objects [get_nets $south_net] -filter "direction == input"]
+      set location [[$block findInst [get_full_name [get_cells -of_objects [lindex $tap 0]]]] getLocation]
+      set buffer [insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins $tap \
+        -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+        -buffer_name core_clk_south_eco -net_name core_clk_south_eco]
+      set south_net [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
+      lassign [port_skew signoff_slow] mean early late
+      utl::info FLW 991 [format "South tap delayed by %d cells: port registers %.1f to %.1f ps from the mean of %.1f ps." \
+        $count $early $late $mean]
+    }
   }
 }
 report_slacks "After the south tap"
+
+# Slew
+# The slew ECO after detailed routing reads the router's extraction. The
+# sign-off's gives long signal wires more resistance, and a 188 um wire
+# from the spine to the south strip came out over the slew limit on it
+# alone, so design repair runs again with the sign-off's parasitics loaded.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+report_slacks "After design repair"
 
 # Setup
 # A scan path from a bank's last lockup latch, launched on the falling edge,
