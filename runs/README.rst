@@ -66,4 +66,7 @@ surv-mutants   top    bench          -         -         -              -       
 release-12     top    sign-off       -         -         -              -                 0    5,957.9          --release at a28599d on release-9's build; SIGNOFF PASS, top mutants 27 of 30 and 19 of 20 (release_12.rst)
 bench-soak-3   both   bench          -         -         -              -                 -    -                every bench run with seeds 1,001 to 1,400 on the benches of 216f871: all 9,600 pass (bench_soak.rst)
 release-13     both   sign-off       -         -         -              -                 0    5,957.9          make signoff --release on a clean clone of 216f871; SIGNOFF PASS at both levels and every own check, layout equal to release-9 (release_13.rst)
+top-14a        top    sign-off       19.8      0.0       15.3           -                 0    6,226.9          RTL fixes D1 and D2; sign-off port skew 50.9 ps and one slew pin at 0.335 ns fail (top_layout_14.rst)
+top-14         top    GDS            19.8      0.0       13.9           -                 0    6,230.6          two delay cells after the south tap, design repair on sign-off parasitics (top_layout_14.rst)
+release-14     both   sign-off       -         -         -              -                 0    6,230.6          make signoff --record on a clean clone of d622842; bank PASS, top FAIL on one slew pin only, own checks pass (release_14.rst)
 =============  =====  =============  ========  ========  =============  ================  ===  ===============  =======================================================================================

@@ -161,8 +161,12 @@ report_slacks "After the south tap"
 # The slew ECO after detailed routing reads the router's extraction. The
 # sign-off's gives long signal wires more resistance, and a 188 um wire
 # from the spine to the south strip came out over the slew limit on it
-# alone, so design repair runs again with the sign-off's parasitics loaded.
+# alone. Design repair judges slew at the flow's slow corner only, so that
+# corner takes the sign-off's slow parasitics for the repair.
+read_spef -corner slow $signoff_spef/SS.spef
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+read_spef -corner slow $router_spef
+report_check_types -max_slew -max_capacitance -violators
 report_slacks "After design repair"
 
 # Setup
