@@ -330,8 +330,9 @@ pass with ``make model``, which runs outside the sign-off and CI.
        request enters the request FIFO and cleared by the last beat of its
        sector only if it was set at that sector's beat 0 (Minden-TBC
        specification, Fill link).
-     - * Top bench, fill_burst run (every sector sent twice, then a core
-         reset with misses, then a BIST run).
+     - * Top bench, fill_burst run (each sector sent a second time
+         directly behind the first, then a core reset with misses, then a
+         BIST run).
        * Fill link model, fill_link_repeat check and two counterexamples
          of the old rule.
      - pass

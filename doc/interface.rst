@@ -112,7 +112,10 @@ A beat has 128 data bits and a 42-bit information field. L2 returns bits
 number in ``l2_fill_info[41:40]``. Beat ``n`` carries sector bits
 ``[128n+127:128n]``. The beats of one sector arrive one after another on the
 link, beat 0 first, with no beat of another sector between them. Idle
-cycles may come between them. Sectors may return in any order.
+cycles may come between them. Sectors may return in any order. L2 sends a
+sector a second time only directly behind the first: the copy's beat 0
+comes in the fabric cycle after the first's last beat, or L2 sends no
+copy.
 The cache reads ``l2_fill_info`` and ``l2_fill_data`` only in a cycle
 with ``l2_fill_valid`` high, so they may hold any value in other cycles.
 
@@ -397,9 +400,8 @@ is not part of the interface. Both give the same response.
 
 A fill that matches no open entry of its bank (by entry number,
 generation, kind and address) is dropped and changes nothing. A sector
-that L2 sends a second time directly behind the first is dropped in the
-same way, because an entry takes no more beats once it holds its whole
-sector.
+that L2 sends a second time (Fill beat) is dropped in the same way,
+because an entry takes no more beats once it holds its whole sector.
 
 A fetch behind a fill op
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -292,11 +292,11 @@ never more than two generations in a bank, and a fill matches only an
 entry with its own number and generation. A fill requested before an
 invalidate can therefore never complete an entry allocated after it.
 
-A complete sector of an old entry makes no fill op. The entry is freed and
-its waiters are released at once. A fill op whose entry becomes old
-between its issue and its compare stage sets no valid bit. An invalidate
-in the cycle of a fill op's compare stage clears the valid bit that the
-fill op sets.
+A complete sector of an old entry makes a fill op that installs nothing.
+It frees the entry and releases its waiters in cycle 6, as every fill op
+does. A fill op whose entry becomes old between its issue and its compare
+stage sets no valid bit. An invalidate in the cycle of a fill op's compare
+stage clears the valid bit that the fill op sets.
 
 Fill assembly
 ~~~~~~~~~~~~~
@@ -535,9 +535,19 @@ set. A bit is set in the cycle after the request of its bank and entry is
 written into the request FIFO. It is cleared by the last beat of a sector
 with that bank and entry in l2_fill_info, but only if it was already set
 when that sector's beat 0 was broadcast. A sector that L2 sends a second
-time directly behind the first therefore finds the bit clear and clears
-nothing, even when its entry is requested again between the copy's beat 0
-and its last beat. One bit an entry is enough, because a bank requests an
+time (Minden-TBC interface, Fill beat) therefore finds the bit clear and
+clears nothing, even when its entry is requested again between the copy's
+beat 0 and its last beat, because the copy's beat 0 is broadcast before a
+new request of its entry can set the bit. The core side can read it at
+most four cycles after the first's last beat, at the longest fabric_clk
+and shortest core_clk periods. Held for its bank's fill_ready, it leaves
+at most seven cycles after the bank takes the first's fill op, while a
+new request of the first's entry sets its bit at least 16 cycles after
+that take (the entry is freed nine cycles after the take, then
+allocated, sent on miss\_ and forwarded). After a drain, which reads
+every beat without a handshake, a bank is ready six cycles after the
+drain ends and a new request sets its bit nine cycles after it at the
+earliest. One bit an entry is enough, because a bank requests an
 entry again only after its sector has arrived or after the link has been
 down, and no bit is set when the link comes up again.
 
@@ -1104,5 +1114,6 @@ fill FIFO fills to its last place between two reads. The port_stall run
 ends with every port taking a response in a quarter of the cycles, and
 fails when a response is passed by more than 64 later fetches of its
 port to the same bank. The fill_burst run ends with L2 sending every
-sector twice, directly one behind the other. The review findings
+sector a second time as the interface allows, directly behind the first
+whenever it holds a fill credit for the copy's beat 0. The review findings
 and the runs that cover them are listed in Minden-TBC design review.

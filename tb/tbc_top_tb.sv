@@ -232,6 +232,7 @@ module tbc_top_tb;
   int        l2_repeat_rate;
   bit        l2_repeating;
   int        l2_repeats;
+  int        l2_repeats_skipped;
   int        fewest_fill_credits;
   bit        recording_starts;
   longint    credit_cycles[$];
@@ -674,6 +675,13 @@ module tbc_top_tb;
 
     // fill beats, one sector after another
     if (fill_credits == 0 && (l2_active_on || l2_pending.size() > 0)) full_fabric_cycles++;
+    // A copy's beat 0 comes in the fabric cycle after its sector's last beat
+    // (Minden-TBC interface, Fill beat), or the copy is not sent.
+    if (l2_active_on && l2_repeating && l2_beat == 0 && (l2_pause || fill_credits == 0)) begin
+      l2_active_on = 0;
+      l2_repeating = 0;
+      l2_repeats_skipped++;
+    end
     if (l2_pause || fill_credits == 0) return;
     if (!l2_active_on) begin
       foreach (l2_pending[i])
@@ -687,6 +695,7 @@ module tbc_top_tb;
       l2_beat = 0;
     end
     if (l2_beat > 0 && l2_rng.percent(l2_gap_rate)) return;
+    if (l2_repeating && l2_beat == 0) l2_repeats++;
     l2_fill_valid = 1'b1;
     l2_fill_info = {2'(l2_beat), l2_active.request};
     l2_fill_data = l2_active.data[128*l2_beat +: 128];
@@ -702,7 +711,6 @@ module tbc_top_tb;
         l2_active_on = 1;
         l2_repeating = 1;
         l2_beat = 0;
-        l2_repeats++;
       end
     end
   endfunction
@@ -1829,6 +1837,7 @@ module tbc_top_tb;
     l2_latency_max = 80;
     l2_repeat_rate = 100;
     l2_repeats = 0;
+    l2_repeats_skipped = 0;
     for (int round = 0; round < 8; round++) begin
       for (int p = 0; p < 4; p++) begin
         traffic_on[p] = 1;
@@ -1843,7 +1852,8 @@ module tbc_top_tb;
     traffic_off();
     wait_quiet(20000);
     l2_repeat_rate = 0;
-    $display("%0d sectors sent twice", l2_repeats);
+    $display("%0d sectors sent twice, %0d copies not sent because they could not follow directly", l2_repeats,
+             l2_repeats_skipped);
     drain_after_repeats();
   endtask
 

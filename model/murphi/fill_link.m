@@ -361,8 +361,8 @@ end;
 
 -- A copy comes directly behind its sector, and its beat 0 passes the core
 -- side before the bank can allocate the entry again or send a request for
--- it, and before such a request reaches the request FIFO. These take about
--- ten cycles after a fill and four cycles of link up after a drain.
+-- it, and before such a request reaches the request FIFO (Minden-TBC
+-- specification, Fill link).
 function copy_holds(e : EntryId) : boolean;
 begin
   return copy_ahead & copy_entry = e;
