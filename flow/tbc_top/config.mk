@@ -192,5 +192,10 @@ export ECO_SOUTH_TAP_CELLS = BUFx24_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx16f_ASAP
 # Delay cells after the south tap, at most, where no tap cell is slow enough
 export ECO_SOUTH_DELAY_CELLS = 3
 
+# Stronger drivers for the long wires between the spine and the south
+# strip, weakest first
+export ECO_SLEW_DRIVER_CELLS = BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R \
+                               BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+
 # Finishing, and the GDS with the banks' own merged in
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl

@@ -166,6 +166,90 @@ report_slacks "After the south tap"
 read_spef -corner slow $signoff_spef/SS.spef
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 read_spef -corner slow $router_spef
+
+# Long channel wires
+# The wires between the spine and the south strip run about 185 um over
+# the channels, which have no rows, so no buffer can split them, and design
+# repair leaves their slew over the limit less its margin. The slew there
+# is mostly the wire's own, but a stronger driver still takes off up to
+# 30 ps. The buffer that drives each such load is swapped for the cell of
+# the list that brings its loads under the limit less the margin, or for
+# the one that brings them lowest; a swap that lowers nothing is undone.
+proc slew_pins { floor } {
+  with_output_to_variable text { report_check_types -max_slew -max_count 1000 -digits 3 }
+  set pins {}
+  set rows 0
+  foreach line [split $text "\n"] {
+    if { [regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)$} $line \
+            -> pin limit slew slack] } {
+      incr rows
+      if { $slew > $floor * $limit } {
+        lappend pins $pin $limit
+      }
+    }
+  }
+  if { $rows == 0 } {
+    utl::error FLW 997 "The slew report has no rows."
+  }
+  return $pins
+}
+
+proc net_slew { net } {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if { $slew > $worst } {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+set floor [expr { 1.0 - $::env(SLEW_MARGIN) / 100.0 }]
+set swapped 0
+set done [dict create]
+foreach { name limit } [slew_pins $floor] {
+  set net [get_nets -of_objects [get_pins $name]]
+  set net_name [get_full_name $net]
+  if { [dict exists $done $net_name] } {
+    continue
+  }
+  dict set done $net_name 1
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if { [llength $driver] != 1 } {
+    utl::warn FLW 998 "Slew at $name: its net has no single driving pin."
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  set inst [$block findInst [get_full_name $cell]]
+  set master [[$inst getMaster] getName]
+  if { [$inst isDoNotTouch] || ![string match BUFx* $master] } {
+    utl::warn FLW 998 [format "Slew at %s stays at %.1f ps: its driver %s is %s." \
+      $name [net_slew $net] [get_full_name $cell] $master]
+    continue
+  }
+  set start [net_slew $net]
+  set best $master
+  set best_slew $start
+  foreach candidate $::env(ECO_SLEW_DRIVER_CELLS) {
+    replace_cell $cell $candidate
+    set slew [net_slew $net]
+    if { $slew < $best_slew } {
+      set best $candidate
+      set best_slew $slew
+    }
+    if { $slew <= $floor * $limit } {
+      break
+    }
+  }
+  replace_cell $cell $best
+  if { $best ne $master } {
+    incr swapped
+  }
+  utl::info FLW 999 [format "Slew at %s: driver %s from %s to %s, %.1f to %.1f ps." \
+    $name [get_full_name $cell] $master $best $start $best_slew]
+}
+utl::info FLW 989 "Drivers of long wires swapped: $swapped."
 report_check_types -max_slew -max_capacitance -violators
 report_slacks "After design repair"
 
