@@ -333,6 +333,9 @@ pass with ``make model``, which runs outside the sign-off and CI.
      - * Top bench, fill_burst run (each sector sent a second time
          directly behind the first, then a core reset with misses, then a
          BIST run).
+       * Top bench, core_reset run (each bank's merge entries, one at a
+         time, held last at L2 across a core reset, with no fill request
+         before that sector has returned).
        * Fill link model, fill_link_repeat check and two counterexamples
          of the old rule.
      - pass

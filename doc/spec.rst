@@ -1115,5 +1115,8 @@ ends with every port taking a response in a quarter of the cycles, and
 fails when a response is passed by more than 64 later fetches of its
 port to the same bank. The fill_burst run ends with L2 sending every
 sector a second time as the interface allows, directly behind the first
-whenever it holds a fill credit for the copy's beat 0. The review findings
+whenever it holds a fill credit for the copy's beat 0. The core_reset run
+ends with a core reset for each bank and merge entry, while L2 holds that
+entry's sector and returns every other sector first, and fails on a fill
+request before that sector has returned. The review findings
 and the runs that cover them are listed in Minden-TBC design review.

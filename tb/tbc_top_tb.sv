@@ -1514,6 +1514,99 @@ module tbc_top_tb;
       expect_register(1, REG_STATUS, 24'd1);
       expect_register(2, REG_VWINDOW, 24'd0);
     end
+    drain_holds_every_entry();
+  endtask
+
+  // New fill requests follow a core reset only once every sector requested
+  // before it has returned (Minden-TBC interface, Core reset). For each bank
+  // and merge entry: the bank opens that entry and at least one other, L2
+  // holds every sector, the core resets, and a fetch that misses in another
+  // bank waits. L2 returns every sector but the one of that entry and must
+  // then receive no request until that one has returned too.
+  task automatic drain_holds_every_entry();
+    int     latency_min;
+    int     latency_max;
+    int     tag;
+    longint start;
+
+    latency_min = l2_latency_min;
+    latency_max = l2_latency_max;
+    l2_latency_min = 4;
+    l2_latency_max = 8;
+    tag = 0;
+    for (int entry = 0; entry < MERGE_ENTRIES; entry++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        int opened;
+        int found;
+        int requests_before;
+        int responses_before;
+
+        // open entries 0 to entry (two at least), all held at L2
+        opened = entry < 1 ? 2 : entry + 1;
+        l2_hold_new = 1;
+        requests_before = l2_requests;
+        for (int k = 0; k < opened; k++) begin
+          orders[k % 4].push_back(fetch_order(index_address(22'(22'h3C0000 + tag), 5'(k), 3'(bank)), 3'd0));
+          tag++;
+        end
+        start = cycle;
+        while (l2_requests - requests_before < opened) begin
+          if (cycle - start > 2000) begin
+            fail($sformatf("bank %0d: %0d of %0d fill requests sent", bank, l2_requests - requests_before, opened));
+            finish();
+          end
+          cycles(1);
+        end
+        l2_hold_new = 0;
+        found = 0;
+        foreach (l2_pending[i])
+          if (l2_pending[i].request[38:36] == 3'(bank) && l2_pending[i].request[35:31] == 5'(entry)) begin
+            l2_pending[i].held = 2;
+            found++;
+          end
+        if (found != 1) begin
+          fail($sformatf("bank %0d: %0d fill requests for merge entry %0d among %0d", bank, found, entry, opened));
+          finish();
+        end
+
+        core_reset(rng.between(4, 20), '0, 0);
+        requests_before = l2_requests;
+        responses_before = responses;
+        orders[0].push_back(fetch_order(index_address(22'(22'h3C0000 + tag), 5'd0, 3'((bank + 1) % 8)), 3'd0));
+        tag++;
+
+        // every other sector returns; the drain goes on
+        release_fills(1);
+        start = cycle;
+        while (l2_pending.size() > 1 || l2_active_on) begin
+          if (cycle - start > 2000) begin
+            fail($sformatf("bank %0d entry %0d: sectors not returned", bank, entry));
+            finish();
+          end
+          cycles(1);
+        end
+        cycles(100);
+        if (l2_requests != requests_before)
+          fail($sformatf("core reset: a fill request sent while bank %0d entry %0d's sector from before the reset was still at L2",
+                         bank, entry));
+
+        // the last one returns, and the fetch is answered
+        release_fills(2);
+        start = cycle;
+        while (responses == responses_before) begin
+          if (cycle - start > REFILL_LIMIT) begin
+            fail($sformatf("bank %0d entry %0d: fetch not answered %0d cycles after the last sector from before the core reset",
+                           bank, entry, REFILL_LIMIT));
+            finish();
+          end
+          cycles(1);
+        end
+        wait_quiet(4000);
+      end
+    end
+    l2_latency_min = latency_min;
+    l2_latency_max = latency_max;
+    $display("core reset with each of %0d merge entries held last at L2: no early fill request", 8 * MERGE_ENTRIES);
   endtask
 
   // fabric reset alone in mid-fill: hits go on, misses wait for the link
