@@ -69,4 +69,6 @@ release-13     both   sign-off       -         -         -              -       
 top-14a        top    sign-off       19.8      0.0       15.3           -                 0    6,226.9          RTL fixes D1 and D2; sign-off port skew 50.9 ps and one slew pin at 0.335 ns fail (top_layout_14.rst)
 top-14         top    GDS            19.8      0.0       13.9           -                 0    6,230.6          two delay cells after the south tap, design repair on sign-off parasitics (top_layout_14.rst)
 release-14     both   sign-off       -         -         -              -                 0    6,230.6          make signoff --record on a clean clone of d622842; bank PASS, top FAIL on one slew pin only, own checks pass (release_14.rst)
+top-15         top    sign-off       19.8      0.0       15.3           -                 0    6,234.9          26 long-wire drivers swapped by the timing ECO; sign-off electrical, slack and clocks pass but for the stale pending row (release_15.rst)
+release-15     both   sign-off       -         -         -              -                 0    6,234.9          make signoff --release on a clean clone of 129c68b; SIGNOFF PASS at both levels, own checks pass (release_15.rst)
 =============  =====  =============  ========  ========  =============  ================  ===  ===============  =======================================================================================
