@@ -537,19 +537,17 @@ with that bank and entry in l2_fill_info, but only if it was already set
 when that sector's beat 0 was broadcast. A sector that L2 sends a second
 time (Minden-TBC interface, Fill beat) therefore finds the bit clear and
 clears nothing, even when its entry is requested again between the copy's
-beat 0 and its last beat, because the copy's beat 0 is broadcast before a
-new request of its entry can set the bit. The core side can read it at
-most four cycles after the first's last beat, at the longest fabric_clk
-and shortest core_clk periods. Held for its bank's fill_ready, it leaves
-at most seven cycles after the bank takes the first's fill op, while a
-new request of the first's entry sets its bit at least 16 cycles after
-that take (the entry is freed nine cycles after the take, then
-allocated, sent on miss\_ and forwarded). After a drain, which reads
-every beat without a handshake, a bank is ready six cycles after the
-drain ends and a new request sets its bit nine cycles after it at the
-earliest. One bit an entry is enough, because a bank requests an
-entry again only after its sector has arrived or after the link has been
-down, and no bit is set when the link comes up again.
+beat 0 and its last beat, because the copy's beat 0 is broadcast before
+a new request of its entry can set the bit. The core side can read it at
+most two cycles after the first's last beat (see Clocks). Held for its
+bank's fill_ready, it leaves at most seven cycles after the bank takes
+the first's fill op, while a new request of the first's entry sets its
+bit at least 16 cycles after that take (the entry is freed nine cycles
+after the take, then allocated, sent on miss\_ and forwarded). A drain
+also drops the beats read in the two cycles after its last old beat, so
+the copy of its last sector is dropped with it. One bit an entry is enough, because a bank
+requests an entry again only after its sector has arrived or after the
+link has been down, and no bit is set when the link comes up again.
 
 The bits are set from a register of the forwarded bank, so that they add no
 load to the miss arbiter's path into the request FIFO, and cleared from the
@@ -652,8 +650,11 @@ scan_clk    core_clk and         10 ns     every scanned flop, shift mode only
 
 The three functional clocks are asynchronous to one another. Function is
 specified for core_clk periods from 1.0 to 3.5 ns and fabric_clk periods
-from 1.25 to 2.75 ns, at any phase, which keeps each period below three
-periods of the other clock, as a fabric reset needs (see Resets). Longer
+from 1.25 ns to twice the core_clk period and at most 2.75 ns, at any
+phase. The bound of twice the core_clk period has the copy of a sector
+that ends the drain after a core reset read inside the drain (see Fill
+link), and all bounds together keep each period below three periods of
+the other clock, as a fabric reset needs (see Resets). Longer
 core_clk periods, such as the eighth of the core rate in one bench run
 (see Verification), are specified only while fabric_rst_n stays high. In
 shift mode the tester drives one 100 MHz clock into both core_clk and

@@ -360,9 +360,9 @@ end;
 -- bank: a miss allocates an entry
 
 -- A copy comes directly behind its sector, and its beat 0 passes the core
--- side before the bank can allocate the entry again or send a request for
--- it, and before such a request reaches the request FIFO (Minden-TBC
--- specification, Fill link).
+-- side before the bank can send a request for the entry, before such a
+-- request reaches the request FIFO and, outside a drain, before the bank can
+-- allocate the entry again (Minden-TBC specification, Fill link).
 function copy_holds(e : EntryId) : boolean;
 begin
   return copy_ahead & copy_entry = e;
