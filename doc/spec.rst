@@ -545,9 +545,10 @@ the first's fill op, while a new request of the first's entry sets its
 bit at least 16 cycles after that take (the entry is freed nine cycles
 after the take, then allocated, sent on miss\_ and forwarded). A drain
 also drops the beats read in the two cycles after its last old beat, so
-the copy of its last sector is dropped with it. One bit an entry is enough, because a bank
-requests an entry again only after its sector has arrived or after the
-link has been down, and no bit is set when the link comes up again.
+the copy of its last sector is dropped with it. One bit an entry is
+enough, because a bank requests an entry again only after its sector has
+arrived or after the link has been down, and no bit is set when the link
+comes up again.
 
 The bits are set from a register of the forwarded bank, so that they add no
 load to the miss arbiter's path into the request FIFO, and cleared from the
