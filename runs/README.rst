@@ -71,4 +71,5 @@ top-14         top    GDS            19.8      0.0       13.9           -       
 release-14     both   sign-off       -         -         -              -                 0    6,230.6          make signoff --record on a clean clone of d622842; bank PASS, top FAIL on one slew pin only, own checks pass (release_14.rst)
 top-15         top    sign-off       19.8      0.0       15.3           -                 0    6,234.9          26 long-wire drivers swapped by the timing ECO; sign-off electrical, slack and clocks pass but for the stale pending row (release_15.rst)
 release-15     both   sign-off       -         -         -              -                 0    6,234.9          make signoff --release on a clean clone of 129c68b; SIGNOFF PASS at both levels, own checks pass (release_15.rst)
+bist-held      top    bench          -         -         -              -                 -    -                a second BIST run in the mbist run waits behind four responses held at port 0; seeds 1 to 100 pass, a fault that lets the fill link's idle alone start a run fails with every seed (bist_held_responses.rst)
 =============  =====  =============  ========  ========  =============  ================  ===  ===============  =======================================================================================

@@ -1696,6 +1696,11 @@ module tbc_top_tb;
     bit [127:0] captured;
     longint     start;
     bit         seen;
+    longint     taken_at;
+    int         requests_before;
+    int         held;
+    bit         watching;
+    bit         reopened;
 
     // BYPASS, unlisted codes, and IDCODE after Test-Logic-Reset
     tap_idle(2);
@@ -1780,6 +1785,76 @@ module tbc_top_tb;
     tap_status(done, running, fails);
     if (!done || running || fails != 0) fail($sformatf("MBIST_STATUS %b %b %h after the run", done, running, fails));
     expect_register(1, REG_STATUS, 24'h5);
+
+    // A run behind a consumer that holds its responses. Port 0 stops taking
+    // responses after four hits on banks 0 to 3, which fit in its six output
+    // places, so the banks and the fill link go idle while the responses
+    // wait at the port. The ports must stay closed, and the run must not
+    // end, until those responses have been taken (Minden-TBC interface, BIST
+    // against traffic). bist_start comes after that, and bist_done 645
+    // cycles after bist_start (Minden-TBC specification, Memory BIST).
+    requests_before = l2_requests;
+    rsp_mode[0] = 2;
+    for (int b = 0; b < 4; b++)
+      orders[0].push_back(fetch_order(index_address(22'd0, 5'd3, 3'(b)), 3'(b)));
+    start = cycle;
+    while (orders[0].size() > 0 || presenting[0]) begin
+      if (cycle - start > 1000) begin
+        fail("four fetches on port 0 not accepted");
+        finish();
+      end
+      cycles(1);
+    end
+    cycles(100);
+    if (l2_requests != requests_before) fail("a fetch of a warm sector went to L2");
+    if (rsp_valid[0] !== 1'b1) fail("port 0 shows no response with four fetches answered");
+    held = outstanding.size();
+    if (held != 4) fail($sformatf("%0d requests outstanding before the run, expected the four held fetches", held));
+    start = cycle;
+    tap_ir(IR_MBIST_RUN);
+    tap_dr(1, 128'd1, captured);
+    // the ports close within five cycles of the tck edge that ends Update-DR
+    cycles(5);
+    watching = 1;
+    fork
+      while (watching) begin
+        for (int p = 0; p < 4; p++)
+          if (req_ready[p] !== 1'b0 && !reopened) begin
+            fail($sformatf("tp%0d_req_ready high while port 0 held responses from before the run", p));
+            reopened = 1;
+          end
+        cycles(1);
+      end
+    join_none
+    cycles(2000);
+    tap_status(done, running, fails);
+    if (done || !running)
+      fail($sformatf("MBIST_STATUS done %b running %b while port 0 held responses from before the run", done, running));
+    watching = 0;
+    cycles(2);
+    rsp_mode[0] = 0;
+    while (outstanding.size() > 0) begin
+      if (cycle - start > 20000) begin
+        fail("held responses not taken");
+        finish();
+      end
+      cycles(1);
+    end
+    taken_at = cycle;
+    while (req_ready[0] !== 1'b1) begin
+      if (cycle - taken_at > 5000) begin
+        fail("request ports not reopened after the held responses were taken");
+        finish();
+      end
+      cycles(1);
+    end
+    $display("BIST behind held responses: last one taken at cycle %0d, ports reopened at cycle %0d", taken_at, cycle);
+    if (cycle - taken_at < 645)
+      fail($sformatf("ports reopened %0d cycles after the held responses were taken, before a whole run",
+                     cycle - taken_at));
+    set_clear(start, start);
+    tap_status(done, running, fails);
+    if (!done || running || fails != 0) fail($sformatf("MBIST_STATUS %b %b %h after the held run", done, running, fails));
 
     // a core reset clears the BIST done flag of STATUS
     core_reset(12, '0, 0);
