@@ -62,7 +62,12 @@ as committed, core_clk 0.9, 1.1, 1.7, 2.3   5                     all pass
 with the fault above                        1 to 30               all fail, three errors each
 ==========================================  ====================  =====================================
 
-Seed 1 with the fault::
+The sign-off command's bench check (``--only bench``) ran the twelve
+runs of the top bench as well: all 17 items pass on the RTL, and with
+the fault in a scratch clone only the mbist run fails, with the same
+three errors.
+
+Seed 1 with the fault, in the simulator named above::
 
     ERROR cycle 20173: tp0_req_ready high while port 0 held responses from before the run
     ERROR cycle 23133: MBIST_STATUS done 1 running 0 while port 0 held responses from before the run

@@ -253,6 +253,7 @@ module tbc_top_tb;
   bit        counting_warm;
   int        closed_run;
   longint    ports_closed_at;
+  bit        held_run_watch;
 
   // Reporting
   function automatic void fail(string message);
@@ -751,6 +752,12 @@ module tbc_top_tb;
       // on every bank afterwards can close the ports again.
       if (closed_run == 200 && ports_closed_at < 0) ports_closed_at = cycle;
     end else closed_run = 0;
+    // a BIST run behind responses that port 0 holds: every port stays closed
+    for (int p = 0; p < 4; p++)
+      if (held_run_watch && req_ready[p] !== 1'b0) begin
+        fail($sformatf("tp%0d_req_ready high while port 0 held responses from before the run", p));
+        held_run_watch = 0;
+      end
     for (int p = 0; p < 4; p++) drive_port(2'(p));
     if (checks_on && outstanding.size() > 0 && cycle - last_progress > STALL_LIMIT) begin
       fail($sformatf("no progress for %0d cycles with %0d requests outstanding", STALL_LIMIT, outstanding.size()));
@@ -1699,8 +1706,6 @@ module tbc_top_tb;
     longint     taken_at;
     int         requests_before;
     int         held;
-    bit         watching;
-    bit         reopened;
 
     // BYPASS, unlisted codes, and IDCODE after Test-Logic-Reset
     tap_idle(2);
@@ -1815,23 +1820,12 @@ module tbc_top_tb;
     tap_dr(1, 128'd1, captured);
     // the ports close within five cycles of the tck edge that ends Update-DR
     cycles(5);
-    watching = 1;
-    fork
-      while (watching) begin
-        for (int p = 0; p < 4; p++)
-          if (req_ready[p] !== 1'b0 && !reopened) begin
-            fail($sformatf("tp%0d_req_ready high while port 0 held responses from before the run", p));
-            reopened = 1;
-          end
-        cycles(1);
-      end
-    join_none
+    held_run_watch = 1;
     cycles(2000);
     tap_status(done, running, fails);
     if (done || !running)
       fail($sformatf("MBIST_STATUS done %b running %b while port 0 held responses from before the run", done, running));
-    watching = 0;
-    cycles(2);
+    held_run_watch = 0;
     rsp_mode[0] = 0;
     while (outstanding.size() > 0) begin
       if (cycle - start > 20000) begin
