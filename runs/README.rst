@@ -72,4 +72,5 @@ release-14     both   sign-off       -         -         -              -       
 top-15         top    sign-off       19.8      0.0       15.3           -                 0    6,234.9          26 long-wire drivers swapped by the timing ECO; sign-off electrical, slack and clocks pass but for the stale pending row (release_15.rst)
 release-15     both   sign-off       -         -         -              -                 0    6,234.9          make signoff --release on a clean clone of 129c68b; SIGNOFF PASS at both levels, own checks pass (release_15.rst)
 bist-held      top    bench          -         -         -              -                 -    -                a second BIST run in the mbist run waits behind four responses held at port 0; seeds 1 to 100 pass, a fault that lets the fill link's idle alone start a run fails with every seed (bist_held_responses.rst)
+release-16     both   sign-off       -         -         -              -                 0    6,234.9          make signoff --release on a clean clone of 18b6a87, with the held-run check in the top bench; SIGNOFF PASS at both levels, own checks 10 of 10, figures equal to release-15 (release_16.rst)
 =============  =====  =============  ========  ========  =============  ================  ===  ===============  =======================================================================================
